@@ -1,0 +1,76 @@
+======================================
+npd NPRACH beamspace detector: review
+======================================
+
+1 Findings
+==========
+
+The plan was reviewed twice. Each finding below comes with the case that
+fails, and the plan and the specification were fixed as stated. A finding is
+covered by a testbench run (``+test=NAME``), a unit test of the reference model
+(``model/test_model.py``) or a step of the flow. The findings are listed in the
+following table.
+
++------+----------------------------------------------+----------+----------------------------------------------+------------------------------------------+
+| ID   | Failing case                                 | Severity | Fix, or reason for none                      | Covered by                               |
++======+==============================================+==========+==============================================+==========================================+
+| R1   | The east-column beam-group banks at R90 turn | high     | R270, pins west. Every macro's pin edge must | CI floorplan check                       |
+|      | their pin edge onto the east outline, out of |          | face the core.                               |                                          |
+|      | reach of the logic.                          |          |                                              |                                          |
++------+----------------------------------------------+----------+----------------------------------------------+------------------------------------------+
+| R2   | A reset of one domain alone breaks the       | high     | Both edges of each reset pass a two-flop     | ``+test=resets``                         |
+|      | toggle pairs. After a register-file reset    |          | synchronizer. Every receiving copy reloads   |                                          |
+|      | the command toggle returns to 0 while the    |          | the sender's toggle while either domain is   |                                          |
+|      | core copy holds 1, so the last command runs  |          | in reset. Each reset lasts at least 4        |                                          |
+|      | again. A core reset invents a completion     |          | ``clk_cfg`` cycles.                          |                                          |
+|      | event the same way.                          |          |                                              |                                          |
++------+----------------------------------------------+----------+----------------------------------------------+------------------------------------------+
+| R3   | Windows are framed by counting beats alone.  | high     | ``replay_sop`` and ``replay_carrier`` mark   | ``+test=framing``, ``+test=resets``      |
+|      | A core reset in the middle of carrier 3      |          | the first beat. Beats are dropped after a    |                                          |
+|      | makes every later window straddle two        |          | reset until a start of window, and framing   |                                          |
+|      | carriers, with the wrong cell identity and   |          | errors are sticky.                           |                                          |
+|      | carrier number.                              |          |                                              |                                          |
++------+----------------------------------------------+----------+----------------------------------------------+------------------------------------------+
+| R4   | With a stalled report sink the next window's | medium   | The search waits until the previous summary  | ``+test=stalls``                         |
+|      | search starts and clears the four strongest  |          | word is accepted, and the input stays not    |                                          |
+|      | and the noise sum before the previous        |          | ready until then.                            |                                          |
+|      | window's words have left.                    |          |                                              |                                          |
++------+----------------------------------------------+----------+----------------------------------------------+------------------------------------------+
+| R5   | B(cur) = B(prev) = (-2048, -2048) gives a    | medium   | Each product component is saturated to 11    | ``+test=saturation``,                    |
+|      | real product of 2^23, which rounds to 1024   |          | bits after rounding at bit 13. The conjugate | ``test_product_corner_saturates``        |
+|      | and wraps to -1024 in 11 bits.               |          | of a minus hop is taken before rounding.     |                                          |
++------+----------------------------------------------+----------+----------------------------------------------+------------------------------------------+
+| R6   | The metric scale was open. Any scale other   | medium   | X is rounded at 2^10 to 18 bits and M is the | ``+test=threshold``,                     |
+|      | than 2^-20 of ``|X|^2`` moves the threshold  |          | sum of the squares, on the scale of N.       | ``test_mean_metric_equals_noise_mean``,  |
+|      | against N by a power of two.                 |          |                                              | ``test_threshold_boundary``              |
++------+----------------------------------------------+----------+----------------------------------------------+------------------------------------------+
+| R7   | The cell area was underestimated. The        | medium   | Bottom-up estimate of 0.87 mm² and an        | first synthesis cell count               |
+|      | parallel transform alone is about 0.43 mm²,  |          | outline of about 2,460 by 1,640 um until the |                                          |
+|      | so the first outline started at 52%          |          | first synthesis. ``LANES`` is set to the     |                                          |
+|      | utilization.                                 |          | value nearer the planned size.               |                                          |
++------+----------------------------------------------+----------+----------------------------------------------+------------------------------------------+
+| S1   | Gaps in ``replay_valid`` let a late fifth    | high     | The fifth beat of a slot is accepted no      | ``+test=gaps``, ``+test=stalls``         |
+|      | beat start a slot before the lanes have      |          | earlier than ``SLOT_CYCLES`` cycles after    |                                          |
+|      | finished the previous one, so the corner     |          | the previous fifth beat.                     |                                          |
+|      | turn and the beam-group buffer are           |          |                                              |                                          |
+|      | overwritten.                                 |          |                                              |                                          |
++------+----------------------------------------------+----------+----------------------------------------------+------------------------------------------+
+| S2   | With V(m) = round(1024 exp(-j 2 pi m / 64))  | high     | V(m) takes the positive exponent, so bin k   | ``+test=workload``,                      |
+|      | a device delayed by d/64 of the symbol is    |          | means a delay of k/64 of the symbol.         | ``test_delay_peaks_at_its_bin``          |
+|      | reported at bin 64 - d.                      |          |                                              |                                          |
++------+----------------------------------------------+----------+----------------------------------------------+------------------------------------------+
+| S3   | A ``CMD`` write during a core reset flips    | medium   | ``CMD`` writes are held off (``AWREADY`` and | ``+test=resets``, ``+test=axi``          |
+|      | the toggle, the core copy reloads it without |          | ``WREADY`` low) while the core is in reset   |                                          |
+|      | acting, and the command is lost.             |          | or a command is pending.                     |                                          |
++------+----------------------------------------------+----------+----------------------------------------------+------------------------------------------+
+| S4   | After a register-file reset alone the fate   | medium   | ``CTRL.ENABLE`` returns to 0. The core       | ``+test=resets``                         |
+|      | of the next window is undefined, since the   |          | finishes the window in progress with its     |                                          |
+|      | configuration returns to its defaults while  |          | latched configuration, then holds            |                                          |
+|      | the core keeps running.                      |          | ``replay_ready`` low until ``ENABLE`` is     |                                          |
+|      |                                              |          | set.                                         |                                          |
++------+----------------------------------------------+----------+----------------------------------------------+------------------------------------------+
+| S5   | Skew between the ``clk_core`` and            | medium   | The block budgets at most 100 ps, added to   | sign-off setup and hold between the two  |
+|      | ``clk_cfg`` pins is not budgeted, yet every  |          | the inter-clock uncertainty in the SDC. The  | clocks                                   |
+|      | path between the two clocks is timed as      |          | integration notes state it as a chip-level   |                                          |
+|      | synchronous without synchronizers.           |          | requirement.                                 |                                          |
++------+----------------------------------------------+----------+----------------------------------------------+------------------------------------------+

@@ -1,0 +1,254 @@
+=====================================
+npd NPRACH beamspace detector: ports
+=====================================
+
+1 Ports
+=======
+
+The top module is ``npd``. Every output is driven from a flop, except
+``scan_out``, which is tied to 0 until the chains are stitched. The ports are
+listed in the following table.
+
+=================  ====  =====  ============  ====================================================
+Port               Dir   Width  Clock         Function
+=================  ====  =====  ============  ====================================================
+clk_core           in    1                    Core clock, 115 MHz
+clk_cfg            in    1                    Register clock, ``clk_core`` / 2, rising edges aligned
+rst_core_n         in    1      async         Core reset, active low
+rst_cfg_n          in    1      async         Register-file reset, active low
+replay_data        in    320    clk_core      One beat, 16 antennas of 10-bit I and Q
+replay_sop         in    1      clk_core      First beat of a window
+replay_carrier     in    3      clk_core      Carrier of the window, sampled with ``replay_sop``
+replay_valid       in    1      clk_core      Beat valid
+replay_ready       out   1      clk_core      Beat accepted when high with ``replay_valid``
+report_data        out   64     clk_core      Detection or summary word
+report_valid       out   1      clk_core      Word valid
+report_ready       in    1      clk_core      Word accepted when high with ``report_valid``
+s_axi_awaddr       in    12     clk_cfg       Write address (byte address)
+s_axi_awvalid      in    1      clk_cfg       Write address valid
+s_axi_awready      out   1      clk_cfg       Write address ready
+s_axi_wdata        in    32     clk_cfg       Write data
+s_axi_wstrb        in    4      clk_cfg       Write byte strobes
+s_axi_wvalid       in    1      clk_cfg       Write data valid
+s_axi_wready       out   1      clk_cfg       Write data ready
+s_axi_bresp        out   2      clk_cfg       Write response, always OKAY
+s_axi_bvalid       out   1      clk_cfg       Write response valid
+s_axi_bready       in    1      clk_cfg       Write response ready
+s_axi_araddr       in    12     clk_cfg       Read address (byte address)
+s_axi_arvalid      in    1      clk_cfg       Read address valid
+s_axi_arready      out   1      clk_cfg       Read address ready
+s_axi_rdata        out   32     clk_cfg       Read data
+s_axi_rresp        out   2      clk_cfg       Read response, always OKAY
+s_axi_rvalid       out   1      clk_cfg       Read data valid
+s_axi_rready       in    1      clk_cfg       Read data ready
+scan_en            in    1                    Scan shift enable, clock-gate test enable
+scan_mode          in    1                    Scan mode, bypasses the reset synchronizers
+scan_in            in    8                    Scan chain inputs
+scan_out           out   8                    Scan chain outputs
+=================  ====  =====  ============  ====================================================
+
+A transfer on a valid/ready port takes place at a rising clock edge at which
+both valid and ready are high. ``replay_ready`` and ``report_valid`` are
+registered, so their value in a cycle never depends on the other side's signal
+in the same cycle.
+
+2 Replay stream
+===============
+
+2.1 Beat layout
+---------------
+
+Antenna a (0 to 15) sits at ``replay_data[20a+19:20a]``. Its I sample is
+``[20a+9:20a]`` and its Q sample ``[20a+19:20a+10]``, both 10-bit two's complement.
+
+A window of R repetitions is 4R x 48 x 5 beats, in the order group, then
+subcarrier, then symbol. ``replay_sop`` is high on its first beat only, and
+``replay_carrier`` is sampled on that beat. The core latches ``CELL_ID``,
+``REPS_M1`` and ``THRESHOLD`` of that carrier on the same beat, so later register
+writes do not affect the window.
+
+2.2 Pacing
+----------
+
+The input accepts at most 5 beats per slot (one subcarrier of one group). The
+fifth beat of a slot is accepted no earlier than ``SLOT_CYCLES`` cycles (8 at two
+lanes, 16 at one) after the fifth beat of the previous slot, of this window or
+the one before. Beats 0 to 3 of the next slot can be accepted earlier. With an
+always-valid source every slot takes exactly ``SLOT_CYCLES`` cycles. A source may
+drop ``replay_valid`` in any cycle, and such a gap only delays the beats behind
+it.
+
+``replay_ready`` is low in the following cases:
+
+* while the core is in reset
+* while no window is in progress and ``CTRL.ENABLE`` is 0
+* from the last beat of a window until the search of that window has started
+  and finished, including the wait for the previous summary word to be accepted
+* while the pacing rule above holds back the fifth beat of a slot
+
+2.3 Framing
+-----------
+
+After a core reset or an abort command the input accepts and drops beats until
+a beat with ``replay_sop`` high, which starts a window if ``ENABLE`` is 1. Beats
+dropped this way raise no error.
+
+``STATUS.FRAME_ERR`` is set in the following cases:
+
+* ``replay_sop`` is high on a beat that is not the first of the window in
+  progress. The old window is abandoned without words, and the new one starts
+  at this beat.
+* A beat with ``replay_sop`` low arrives where a window start is expected after
+  a completed window. The beat is dropped, and so are the following beats up to
+  the next ``replay_sop``. One event per run of dropped beats is raised, and more
+  are harmless.
+
+A window longer than programmed therefore shows as the second case, and a
+shorter one as the first.
+
+3 Report port
+=============
+
+3.1 Words
+---------
+
+Each completed window gives its detection words, strongest first, and then
+exactly one summary word. An abandoned window gives no words, and the words of
+two windows never interleave. Bit 63 gives the word type. The layouts are given
+in the following table.
+
+======  ==========================================  ==========================================
+Bits    Detection word                              Summary word
+======  ==========================================  ==========================================
+63      0                                           1
+62:60   carrier                                     carrier
+59:54   candidate (start subcarrier 0 to 47)        59:57 detection count (0 to 4),
+                                                    56:42 zero
+53:50   beam (0 to 15)
+49:44   timing bin k (0 to 63)
+43:36   zero
+35:0    metric M of the peak                        41:0 noise sum
+======  ==========================================  ==========================================
+
+Timing bin k means a delay of k/64 of the symbol (k x 4.17 us), modulo one
+symbol. The noise mean is the noise sum divided by 768.
+
+3.2 Handshake
+-------------
+
+``report_valid`` stays high with a stable ``report_data`` until the word is
+accepted. The sink may hold ``report_ready`` low for any time. The next window
+cannot start its search until its predecessor's summary word has been accepted,
+and the input stays not ready in the meantime, so no word is lost. With an
+always-ready sink the summary word is offered within 50,000 cycles of the last
+beat of the window.
+
+4 Register map
+==============
+
+4.1 Registers
+-------------
+
+The AXI4-Lite slave uses 32-bit registers at byte addresses, and ``addr[1:0]``
+is ignored. The registers are listed in the following table.
+
+=================  ===============  ======  ===========================================================  ====================
+Offset             Name             Access  Bits                                                         Reset
+=================  ===============  ======  ===========================================================  ====================
+0x000              ID               RO      31:0 = 0x4E504431                                            0x4E504431
+0x004              CTRL             RW      0 ENABLE                                                     0
+0x008              CMD              WO      0 ABORT (a write of 1 issues the command), reads 0           0
+0x00C              STATUS           mixed   0 FRAME_ERR (W1C), 1 CORE_RESET (W1C), 2 BUSY (RO),          0
+                                            3 CMD_PENDING (RO), 15:8 DONE_COUNT (RO)
+0x100 + 8c         CARRIER_CFG[c]   RW      8:0 CELL_ID, 20:16 REPS_M1 (repetitions minus 1)              CELL_ID 0, REPS_M1 7
+0x104 + 8c         THRESHOLD[c]     RW      15:0 T, unsigned with 8 fraction bits                         0x0800 (8.0)
+=================  ===============  ======  ===========================================================  ====================
+
+The carrier index c runs from 0 to 7. Unlisted bits read 0. Unmapped offsets
+read 0 and ignore writes.
+
+4.2 Status fields
+-----------------
+
+``FRAME_ERR`` is set by a framing event (section 2.3). ``CORE_RESET`` is set
+while the register file sees the core's synchronized reset asserted, so it can
+read 1 after a power-up reset if ``rst_core_n`` is released later than
+``rst_cfg_n``. Both are cleared by writing 1. ``BUSY`` is sampled from the core
+and is 1 while a window or search is in progress or report words are unsent.
+``CMD_PENDING`` is 1 from the write of ``CMD`` until the core has taken the
+command. ``DONE_COUNT`` counts summary words accepted at the report port,
+modulo 256.
+
+4.3 Bus protocol
+----------------
+
+One write and one read can be in flight at once, on independent channels. A
+write is performed when both its address and its data have been accepted.
+``AWREADY`` and ``WREADY`` rise together for one cycle when ``AWVALID`` and
+``WVALID`` are both high and no write response is pending, and ``BVALID``
+follows in the next cycle. ``ARREADY`` accepts when no read response is pending,
+and ``RVALID`` follows in the next cycle. Write strobes apply per byte. Every
+response is OKAY.
+
+A write of ``CMD`` is not accepted (``AWREADY`` and ``WREADY`` stay low) while the
+core is in reset or a previous command is pending. It is accepted in the first
+cycle in which neither holds.
+
+5 Resets at the ports
+=====================
+
+No port accepts a transfer while the logic behind it is in reset. The outcome of
+each reset at each port is given in the following table. A reset takes effect
+when its synchronizer asserts, 2 cycles of its own clock after the pin falls,
+and ends 2 cycles after the pin rises.
+
+================  ====================================================================  =====================================================================
+Port              Core reset (``rst_core_n``)                                           Register-file reset (``rst_cfg_n``)
+================  ====================================================================  =====================================================================
+Replay input      ``replay_ready`` low. The window in progress is lost. After the        No effect on the window in progress. After it, ``replay_ready``
+                  reset, beats are dropped until a ``replay_sop`` beat.                  stays low until ``CTRL.ENABLE`` is written to 1.
+Report output     ``report_valid`` low. A word on offer and not yet accepted is lost,    No effect. The window in progress is reported with the
+                  as are the remaining words of its window.                              configuration latched on its ``replay_sop`` beat.
+AXI slave         Unaffected, except that a write to ``CMD`` is held off until the      Every ready and valid output is low. A transfer whose response has
+                  core is out of reset. ``STATUS.CORE_RESET`` is set.                   not been accepted is lost. The registers return to their defaults.
+================  ====================================================================  =====================================================================
+
+A master may start a transfer in the first cycle after the reset ends, and it is
+served normally. A command whose write was performed before the register-file
+reset takes effect is carried out by the core. A window-done or framing event raised in the last
+core cycle before the core's synchronized reset asserts may be lost, and the
+reset itself is then recorded in ``STATUS.CORE_RESET``.
+
+6 Collisions and order
+======================
+
+The outcome wherever two requests meet on one register or resource is given in
+the following table.
+
+========================================================  ================================================================
+Case                                                      Outcome
+========================================================  ================================================================
+AXI read and write of one register, same edge             The read returns the value before the write. A read accepted
+                                                          later returns the new value.
+Core event and W1C of its ``STATUS`` bit, same edge       The bit stays set (the event wins).
+``DONE_COUNT`` increment and ``STATUS`` read, same edge   The read returns the count before the increment.
+Configuration write at the carrier's ``replay_sop`` edge  The window uses the value before the write. The new value
+                                                          applies from the next window of that carrier.
+``CMD`` write while pending or core in reset              The write is held off (no ``AWREADY``, ``WREADY``) and performed
+                                                          afterwards. No command is lost or repeated.
+Abort while a window accumulates                          The window is abandoned without words, and beats are dropped
+                                                          until the next ``replay_sop``.
+Abort while a search runs or words wait                   The search finishes and its words are sent normally.
+Abort at the edge that accepts ``replay_sop``             The order is free, so the new window may be kept or abandoned. A
+                                                          testbench accepts either outcome.
+Report words of one window                                Detection words in list order (strongest first, ties to the
+                                                          lower candidate), then the summary word. Windows report in
+                                                          replay order.
+Search and lanes on accumulator port A                    Never in the same cycle, because the search starts after the
+                                                          last write has drained and the input is held not ready while it
+                                                          runs.
+Beam-group bank read and write                            Never in the same cycle, because group i writes parity i mod 2
+                                                          and reads the other.
+Accumulator read and write of one address                 Never while the write is in flight, because a candidate occupies
+                                                          one subcarrier per group.
+========================================================  ================================================================

@@ -1,0 +1,494 @@
+==========================================
+npd NPRACH beamspace detector: design plan
+==========================================
+
+1 Design
+========
+
+The npd block detects NB-IoT random-access preambles (NPRACH) for a 16-antenna
+radio unit. It is hardened as one flat IHP SG13G2 macro at 115 MHz. A capture
+buffer on the west edge replays the preamble window of one carrier at a time
+over a 320-bit valid/ready stream, and the block serves eight carriers in turn.
+Each window is combined per symbol group, turned into 16 spatial beams,
+correlated differentially across the frequency hops of every start subcarrier,
+and searched over 64 timing bins. Up to four detections and one summary word
+per window leave on a 64-bit report port on the east edge. A 32-bit AXI4-Lite
+slave on the south edge holds the per-carrier configuration and the status.
+
+The sizing parameter is ``LANES``, the number of beam lanes through the
+multiply-accumulate (``npd_pkg``). It is 2 and the design also works at 1. A
+subcarrier slot takes ``SLOT_CYCLES`` = 16 / ``LANES`` cycles.
+
+The main figures of the block are given in the following table.
+
+===================================  =====================================
+Figure                               Value
+===================================  =====================================
+Core clock (``clk_core``)            115 MHz (8.70 ns)
+Register clock (``clk_cfg``)         57.5 MHz, ``clk_core`` divided by two
+Subcarrier slot                      8 cycles (16 at one lane)
+Accumulation, 32 repetitions         49,152 cycles
+Timing search, last beat to summary  50,000 cycles at most
+Slot latency, fifth beat to write    24 cycles at most (32 at one lane)
+Standard cells (plan)                about 40,000 (0.87 mm²)
+SRAM macros                          8 (0.921 mm²)
+===================================  =====================================
+
+The units are listed in data-flow order in the following table. Each is one
+module in one file under ``rtl/``.
+
+====================  ====================  =========================================================
+Unit                  Module                Function
+====================  ====================  =========================================================
+Replay input          npd_replay_in         Port register, ready pacing, framing
+Sequencer             npd_sequencer         Window, group and subcarrier counters, command handling
+Hopping generator     npd_hop_gen           Candidate, previous subcarrier and hop of each slot
+Symbol combiner       npd_combiner          Sum of the five symbols per antenna
+Beam transform        npd_beam_transform    16-point spatial DFT, radix 4 by 4
+Corner turn           npd_corner_turn       16 parallel beams into ``LANES`` serial lanes
+Beam lane             npd_lane              Beam-group buffer, product, saturating accumulate
+Timing search         npd_timing_search     64-bin timing transform, noise sum, four strongest
+Report port           npd_report            Report words, output register, valid/ready
+Register file         npd_regs              AXI4-Lite slave, configuration, status (``clk_cfg``)
+Wrappers              npd_sram_sp,          SRAM macros, clock-gate cell, reset synchronizer
+                      npd_sram_tp,
+                      npd_clock_gate,
+                      npd_reset_sync
+====================  ====================  =========================================================
+
+2 Function
+==========
+
+The reference model in ``model/npd_model.py`` and the RTL are bit-identical. The
+rules below fix every bit. Two operators are used throughout.
+``round_half_away(v / 2^k)`` is ``(v + 2^(k-1) - (v < 0 ? 1 : 0)) >>> k`` with an
+arithmetic shift, and ``satN(v)`` clamps ``v`` to [-2^(N-1), 2^(N-1) - 1].
+
+2.1 Windows
+-----------
+
+A window of R repetitions (R = 1 to 32) has 4R symbol groups (i = 0 to 4R - 1).
+Each group has 48 subcarriers (s = 0 to 47) and each subcarrier has 5 symbols
+(j = 0 to 4). The beats arrive with i outermost, then s, then j, so a window is
+4R x 48 x 5 beats. A slot is the 5 beats of one subcarrier of one group. Each
+beat carries one 10-bit complex sample per antenna (bit layout in the interface
+specification, section 2).
+
+2.2 Symbol combiner
+-------------------
+
+Each antenna's I and Q are summed over the 5 symbols of a slot. The 13-bit sum is
+exact.
+
+2.3 Beam transform
+------------------
+
+Beam k (k = 0 to 15) of a slot is X(k) = sum over n of x(n) Wr(kn mod 16), with
+antenna n and Wr(m) = round(1024 exp(-j 2 pi m / 16)) as 12-bit signed I and Q.
+The sum is exact in 28 bits. Each component of the beam is
+``sat12(round_half_away(X / 2^12))``.
+
+The RTL factors the transform into two radix-4 stages (n = 4 n1 + n2,
+k = k1 + 4 k2) with the middle twiddle Wr(k1 n2) and exact intermediates. This is
+bit-identical to the direct form because Wr(m + 4q) = (-j)^q Wr(m) holds exactly
+for the rounded table. The model keeps both forms, and a unit test checks that
+they agree on every input tried.
+
+2.4 Frequency hopping
+---------------------
+
+Hopping follows 3GPP TS 36.211, section 10.1.6.1, with 12 subcarriers per set,
+four sets and no offset. The candidate c = 0 to 47 is the start subcarrier. A
+subcarrier s has the set s div 12 and the local index l = s mod 12. For a
+candidate, l_0 = c mod 12 and the local index moves from group to group as
+follows:
+
+* i mod 4 = 1 or 3: l_i = l_(i-1) xor 1 (+1 from even, -1 from odd).
+* i mod 4 = 2: l_i = (l_(i-1) + 6) mod 12 (+6 below 6, -6 otherwise).
+* i mod 4 = 0, i > 0: l_i = (l_0 + f(i/4)) mod 12.
+
+Here f(t) = (f(t-1) + (sum over n = 10t+1 to 10t+9 of c(n) 2^(n-(10t+1))) mod 11 + 1)
+mod 12 with f(-1) = 0, and c(n) is the Gold sequence of 3GPP TS 36.211,
+section 7.2 (Nc = 1600, x1(0) = 1, x1(1 to 30) = 0, x2 initialized with
+c_init = cell identity). Cell identities 504 to 511 are used as c_init as they
+are.
+
+The same rule has a closed form. With O_t = f(t) for t > 0 and O_0 = 0, the
+local index of group 4t + r is as follows:
+
+* r = 0: (l_0 + O_t) mod 12.
+* r = 1: that value xor 1.
+* r = 2: (that value xor 1) + 6, mod 12.
+* r = 3: that value + 6, mod 12.
+
+The slot of group i = 4t + r at subcarrier s is inverted to its candidate. The
+base is l for r = 0, l xor 1 for r = 1, ((l + 6) mod 12) xor 1 for r = 2 and
+(l + 6) mod 12 for r = 3. Then l_0 = (base - O_t) mod 12 and c = 12 (s div 12) + l_0.
+For r other than 0 the previous subcarrier is 12 (s div 12) + (l xor 1) for r = 1
+and 3, and 12 (s div 12) + ((l + 6) mod 12) for r = 2. The hop distance is 1 for
+r = 1 and 3 and 6 for r = 2. The hop is a minus hop for r = 1 or 3 with l even,
+and for r = 2 with l < 6. Every group maps the 48 subcarriers one to one onto
+the 48 candidates.
+
+2.5 Differential product and accumulation
+-----------------------------------------
+
+For r other than 0, every beam b of the slot is multiplied by the conjugate of the
+same beam at the previous subcarrier in group i - 1, so that P = B_i(s, b)
+conj(B_(i-1)(s_prev, b)). On a minus hop P is conjugated. Each component is then
+``sat11(round_half_away(P / 2^13))``. With both beams at (-2048, -2048) the real
+part rounds to 1024 and saturates to 1023. The conjugate is taken on the exact
+product, before rounding. On a minus hop with B_i = (-2048, -2048) and B_(i-1) =
+(2047, -2048) the imaginary part is then 1023.75, which rounds to 1024 and
+saturates to 1023, where a conjugate after rounding would give +1024.
+
+Groups with r = 0 give no product, but their beams are still written into the
+beam-group buffer.
+
+The product is added with 16-bit saturation into the accumulator of beam b,
+candidate c and hop distance. The first write of an accumulator in a window
+stores the product instead of adding it, which is group 1 for hop distance 1 and
+group 2 for hop distance 6. No clear pass is needed.
+
+2.6 Timing search
+-----------------
+
+For every candidate and beam the search forms
+X(k) = A1 V(k) + A6 V(6k mod 64), k = 0 to 63, from the hop-1 and hop-6
+accumulators, with V(m) = round(1024 exp(+j 2 pi m / 64)) as 12-bit signed I and
+Q. Each component of X is ``round_half_away(X / 2^10)``, which always fits 18 bits
+signed, and the metric M = Xi^2 + Xq^2 is 36 bits unsigned. A device whose
+signal is delayed by d/64 of the symbol peaks at bin k = d, because the hop of
+one subcarrier turns its phase by -2 pi d / 64 and the positive exponent of V
+undoes it. Bin k therefore means a delay of k/64 of the symbol (k x 4.17 us),
+modulo one symbol.
+
+Note that the peak is shallow along one direction. Since 5 x 13 = 65 = 1 mod 64,
+bins d + 13 and d - 13 lie within 0.5% of the metric at bin d, so at a low
+signal-to-noise ratio the reported bin can be off by a multiple of 13.
+
+The noise sum is the exact sum of ``|A1|^2 + |A6|^2`` over all 48 candidates and
+16 beams (42 bits unsigned), and the noise mean is N = sum / 768. On this scale
+the mean of M over the 64 bins equals ``|A1|^2 + |A6|^2`` within rounding, so N is
+the mean metric.
+
+The search runs in the order candidate 0 to 47, beam 0 to 15, bin 0 to 63. The
+peak of a candidate is its largest M, and on equal M the earlier beam, then the
+earlier bin, is kept. A list of up to four candidates is kept sorted by peak,
+strongest first. A candidate enters when the list has a free entry or its peak
+is strictly larger than the peak of the fourth entry. It is placed after every
+entry whose peak is greater than or equal to its own, so ties go to the lower
+candidate. When the search ends, the entries whose peak passes the threshold are
+reported in list order. They form a prefix of the list (0 to 4 entries).
+
+A peak passes when M x 768 x 256 > T x sum, with the carrier's 16-bit threshold T
+in unsigned fixed point with 8 fraction bits. The compare is strict, so an
+all-zero window never detects.
+
+2.7 Report
+----------
+
+Each completed window gives its detection words in list order and then exactly
+one summary word. A window that is abandoned (framing error, abort command or
+core reset) gives no words. The word layouts are given in the interface
+specification, section 3.
+
+3 Pipeline and latency
+======================
+
+3.1 Pacing
+----------
+
+The input accepts at most 5 beats per slot. The fifth beat of a slot is accepted
+no earlier than ``SLOT_CYCLES`` cycles after the fifth beat of the previous slot,
+of this window or the one before. Beats 0 to 3 of the next slot can be accepted
+earlier. With an always-valid source a slot therefore takes exactly
+``SLOT_CYCLES`` cycles, and gaps in ``replay_valid`` only stretch the slot in
+which they occur. Because the transform starts once per fifth beat, the pacing
+rule alone keeps every slot in the lanes for its full ``SLOT_CYCLES`` cycles.
+
+3.2 Latency budget
+------------------
+
+The latency is counted from the cycle in which the fifth beat of a slot is
+accepted at the replay port to the final accumulator write of that slot. The
+bound is ``SLOT_CYCLES`` + 16 cycles, which is 24 at two lanes and 32 at one. The
+budget is given in the following table.
+
+==================================================  ==============  =============
+Step                                                LANES = 2       LANES = 1
+==================================================  ==============  =============
+Input port register                                 1               1
+Combiner, fifth symbol                              1               1
+Transform pipeline                                  4               4
+Corner-turn register                                1               1
+Serial issue, last beam of a lane                   7               15
+Beam-group read and data register                   2               2
+Multiply by conjugate and round                     2               2
+Saturating add                                      1               1
+Accumulator write                                   1               1
+Total                                               20              28
+==================================================  ==============  =============
+
+The latency cannot be seen at the ports. An RTL assertion and a unit testbench
+of the lane measure it.
+
+3.3 Timing search
+-----------------
+
+The search starts when the last accumulator write of the window has drained and
+the report port has accepted the summary word of the previous window. It takes
+one bin per cycle, 48 x 16 x 64 = 49,152 cycles, plus its pipeline. The summary
+word is offered within 50,000 cycles of the last beat of the window when the
+report sink is always ready. A 32-repetition window accumulates in
+128 x 48 x 8 = 49,152 cycles.
+
+The accumulators hold one window, so ``replay_ready`` stays low from the last
+beat of a window until its search has finished. This includes the wait for the
+previous summary word, so a stalled report sink never loses a word.
+
+4 Memories
+==========
+
+The eight macros are the kit's. Their instance names are fixed, and they sit
+directly in ``npd`` so that the floorplan finds them by query. The banks are
+listed in the following table.
+
+==================  ================================  ===================================  =======================================================
+Bank                Macro                             Instances                            Mapping
+==================  ================================  ===================================  =======================================================
+Beam-group buffer   RM_IHPSG13_1P_512x32_c2_bm_bist   u_bgbuf_p0_l0, u_bgbuf_p0_l1,        parity p = i mod 2 of the writing group, lane l.
+                                                      u_bgbuf_p1_l0, u_bgbuf_p1_l1         Address s x 8 + beam in lane, data {Q12, I12}, bits 31:24 zero
+Accumulators        RM_IHPSG13_2P_512x32_c2_bm_bist   u_accbank_l0_h1, u_accbank_l0_h6,    lane l, hop distance. Address c x 8 + beam in lane,
+                                                      u_accbank_l1_h1, u_accbank_l1_h6     data {Q16, I16}. Port A reads, port B writes
+==================  ================================  ===================================  =======================================================
+
+Lane l holds beams 8l to 8l + 7 at two lanes. At one lane the bank lane index is
+beam bit 3 and the beam in lane is beam[2:0], so the same eight macros are used.
+Of each macro, 384 of the 512 words are used.
+
+The wrappers ``npd_sram_sp`` and ``npd_sram_tp`` instantiate the macro as
+``u_macro``, tie every BIST input to 0, A_DLY and B_DLY to 1 and BM to all ones,
+and register the read data in a flop on ``clk_core`` at the macro output. Read
+data requested at edge n is therefore usable in cycle n + 2. The slow-corner
+access time is 6.4 to 6.6 ns of the 8.70 ns period, so nothing else is placed in
+that cycle.
+
+Group i writes its beams into parity i mod 2 and reads the beams of group i - 1
+from the other parity, in the same cycle and for the same beam. A read issued
+earlier would meet the write of the last subcarrier of group i - 1 on the same
+single-port bank at every group boundary. The accumulator read of a beam is
+timed so that its data meets the product, and the sum is written through port B.
+A read and a write never meet on one accumulator address within a group, because
+each candidate occupies one subcarrier per group. RTL assertions check that a
+beam-group bank never gets a read and a write in one cycle and that an
+accumulator address is never read while a write to it is in flight.
+
+Port A of the accumulator banks is shared by the lanes and the timing search
+through a multiplexer in ``npd``. The search runs only while the input is held
+not ready and the last write has drained, so the two never request in the same
+cycle.
+
+5 Clocks and resets
+===================
+
+5.1 Clocks
+----------
+
+``clk_core`` runs at 115 MHz. ``clk_cfg`` runs at 57.5 MHz and is divided by two
+from ``clk_core`` in the chip's clock unit, with rising edges aligned at the
+block's pins. Both are timed together as synchronous clocks, and no signal
+between them passes a synchronizer. A level is sampled directly. An event from
+the core reaches the register file as a toggle, because a one-cycle pulse of
+``clk_core`` can fall between two edges of ``clk_cfg``. A command from the
+register file to the core is a toggle as well, so that the core acts on it once.
+
+The skew between the ``clk_core`` and ``clk_cfg`` pins is budgeted at 100 ps at
+most. The SDC adds it to the uncertainty of every path between the two clocks
+(360 ps for setup and 150 ps for hold), and the integration notes state it as a
+chip-level requirement on the clock unit.
+
+5.2 Resets
+----------
+
+``rst_core_n`` and ``rst_cfg_n`` are active low and asynchronous at the pins.
+``npd_reset_sync`` passes both the assertion and the release of each through two
+flops on the domain's own clock. The synchronizer flops have no reset, and the
+output is the pin itself when ``scan_mode`` is high. Every other flop takes the
+synchronized reset on its asynchronous clear, since the kit has only resettable
+flops (dfrbp). A reset of one domain is therefore a synchronous event for the
+other and cannot make a flop of the other domain metastable.
+
+Each reset must stay low for at least 4 ``clk_cfg`` cycles (8 ``clk_core``
+cycles), alone or together with the other. The length is set by the slower
+domain. The pin can fall up to one cycle before the first sampling edge, the
+synchronizer then takes 2 cycles of its own clock to assert, and the other
+domain must see the asserted level on at least one of its own edges to reload
+its toggle copies. For ``rst_cfg_n`` this is 1 + 2 + 1 = 4 ``clk_cfg`` cycles,
+and for ``rst_core_n`` it is less. Every flop behind a synchronizer clears as
+soon as it asserts, so the pipelines and handshakes need no extra cycles. The
+clocks run whenever a functional reset is applied.
+
+Every toggle pair has its sending flop in one domain and its receiving copy in
+the other. While either domain is in reset (its synchronized reset asserted),
+the receiving copy loads the sender's toggle without acting on it. A reset of
+one side therefore neither repeats a command nor invents an event.
+
+A register-file reset alone returns every register to its default, so
+``CTRL.ENABLE`` is 0. The core finishes the window in progress, including its
+search and report words, with the configuration it latched on the window's
+``replay_sop`` beat. It then idles with ``replay_ready`` low until ``ENABLE`` is
+set again.
+
+A core reset alone clears the pipeline, the sequencer, the search and the report
+port. ``replay_ready`` and ``report_valid`` are low for its whole length, and the
+window in progress and any unsent words are lost. The registers keep their
+values, and ``STATUS.CORE_RESET`` is set while the register file sees the core's
+synchronized reset asserted. A write to ``CMD`` is held off (AWREADY and WREADY
+low) while the core is in reset, so the command is performed once the core is
+out of reset and is never lost. After a core reset the input accepts and drops
+beats until a ``replay_sop`` beat.
+
+No port accepts a transfer while the logic behind it is in reset. The outcome at
+each port is given in the interface specification, section 5.
+
+6 Modes and scan
+================
+
+The block has two modes, ``func`` and ``shift``. In ``shift`` both clock pins
+carry the 25 MHz test clock in phase, ``scan_mode`` and ``scan_en`` are high, and
+eight chains balanced within 10% shift from ``scan_in[7:0]`` to ``scan_out[7:0]``.
+A chain that passes from one clock domain to the other gets a lockup latch.
+``scan_mode`` bypasses the reset synchronizers. ``scan_out`` is tied to 0 in the
+RTL until the chains are stitched.
+
+The transform with the corner turn, each lane and the timing search have their
+own clock gate, ``npd_clock_gate`` around the kit's ``sg13g2_slgcp_1`` (GCLK,
+GATE, CLK, SCE), with SCE on ``scan_en``. The gate enables come from flops. The
+SRAM macros are clocked ungated.
+
+7 Floorplan and clocking
+========================
+
+7.1 Outline
+-----------
+
+The outline is a 3:2 rectangle at 46% starting utilization, where utilization is
+the standard-cell and macro area of the floorplanned netlist (scan flops
+included) over the core area less the keep-out. The macros take 0.921 mm². With
+no full-adder cell in the library an adder bit costs about 47 um² and a scan flop
+63.5 um². A bottom-up count gives about 0.43 mm² for the parallel transform,
+0.10 mm² for two lanes, 0.14 mm² for the timing search and 0.20 mm² for the rest,
+which is 0.87 mm² or about 40,000 cells. The transform's registers are kept to
+what its stage delays need.
+
+At 46% the block needs (0.921 + 0.87) / 0.46 = 3.89 mm² of core area outside the
+keep-out. A 3:2 rectangle of height H with a square keep-out of side H/4 has
+1.5 H² - H²/16 = 1.4375 H² of it, so H is about 1,645 um. The first estimate of
+the outline is about 2,460 by 1,640 um with a 410 um keep-out.
+
+**Placeholder.** The first synthesis re-derives the outline from its cell count
+at both ``LANES`` values, and the figures of this section are replaced then. The
+outline is fixed at RTL freeze.
+
+7.2 Keep-out
+------------
+
+A square at the northeast corner, a quarter of the block height on a side, is
+kept free for the LO synthesizer's VCO and loop filter. It holds no cell, row,
+routing, power strap or pin on any layer, and the abstract leaves it free.
+
+7.3 Macros
+----------
+
+All macro pins lie on one long edge, and every macro is oriented so that this
+edge faces the core. The placement is given in the following table.
+
+========================================================  ===========  ===============================================
+Place                                                     Orientation  Macros, west to east or south to north
+========================================================  ===========  ===============================================
+North strip, flush with the north edge from the west      R0           u_accbank_l1_h1, u_accbank_l1_h6, u_bgbuf_p0_l1
+East column, flush with the east edge below the keep-out  R270         u_bgbuf_p1_l0, u_bgbuf_p1_l1
+South strip, flush with the south edge from x = 200 um    MX           u_accbank_l0_h1, u_accbank_l0_h6, u_bgbuf_p0_l0
+========================================================  ===========  ===============================================
+
+The north strip is 1,818 um long with 15 um gaps and ends about 230 um short of
+the keep-out. The east column is 848 um tall from y = 260 um and ends about
+120 um below the keep-out, with its pins facing west. The south strip ends near
+x = 2,020 um. The floorplan check in CI holds the pin edge of every macro to face
+the core.
+
+7.4 Logic and pins
+------------------
+
+The logic band between the strips follows the data. The replay register and
+combiner sit at the west edge, the transform west of center, and the corner turn,
+sequencer and lane accumulate stages in the center along the accumulator pin
+edges. The lane multiply stages sit east of center between the beam-group banks,
+the timing search to the east and the report register in the southeast. The
+register file is in the southwest. The pin edges and budgets are given in the
+following table.
+
+==================  =======================================  ======================  ====================
+Interface           Edge                                     Budget                  Clock
+==================  =======================================  ======================  ====================
+Replay stream       West, about 650 um centered on the       3.5 ns in and out       ``clk_core``
+                    combiner, Metal3 and Metal5
+Report port         East, y = 20 to 240 um                   4.35 ns in and out      ``clk_core``
+AXI4-Lite           South, southwest corner                  7.8 ns of 17.40 ns      ``clk_cfg``
+Clocks, resets      South, southwest corner                  resets asynchronous
+Scan                South, southwest corner                  25% of the period       test clock
+==================  =======================================  ======================  ====================
+
+The north edge has no pins. Every port sees an ``sg13g2_buf_4`` driver and a
+10 fF load.
+
+7.5 Routing and power
+---------------------
+
+Signals route on Metal1 to TopMetal1. Nothing is drawn on TopMetal2, which
+belongs to the top level. The grid has Metal1 rails, horizontal Metal5 straps
+that cross the macros' Metal4 supply pins, and vertical TopMetal1 straps that
+are the block's supply pins. The pitch of the straps is set by the static IR-drop
+limit of 3% of 1.2 V on each rail. The rotated east-column macros have horizontal
+Metal4 supply pins, which TopMetal1 reaches through Metal5 landings. VDDARRAY!
+joins VDD.
+
+7.6 Clock trees
+---------------
+
+``clk_core`` and ``clk_cfg`` enter on the south edge, and ``clk_cfg`` is defined
+at its own pin as ``clk_core`` divided by two with aligned rising edges. The
+macro clock pins are taken from the tree about 0.5 ns ahead of the registers,
+which gains read margin at the data flops and hold margin at the macro inputs.
+Hold into the SRAM inputs is worst at the slow corner, where the data hold time
+is 0.95 to 1.06 ns.
+
+8 Verification
+==============
+
+The testbench is written from this specification and the interface
+specification by an engineer other than the RTL's author. It reads the stimulus
+and expected words that ``model/gen_cases.py`` writes into ``tests/cases/`` and
+checks every report word bit for bit. Its runs are listed in the following
+table.
+
+==============  ==========================================================================
+Run             Content
+==============  ==========================================================================
+workload        Eight carriers of 8 repetitions, always-valid source, always-ready sink
+stalls          Random gaps on both ports, ``report_ready`` low across two windows
+reps            Windows of 1 and 32 repetitions
+saturation      Full-scale inputs at the sign corners
+threshold       One window with T just passing and just failing its strongest peak
+ties            Equal peaks and more than four candidates above threshold
+framing         Early ``replay_sop``, windows shorter and longer than programmed, abort
+resets          Each reset alone in mid-traffic, both together at the minimum length
+axi             Register access, strobes, collisions and the ``CMD`` hold-off
+gaps            Gaps in ``replay_valid`` within slots, checked against the pacing rule
+==============  ==========================================================================
+
+The workload run prints ``FIGURE slot_cycles N``, ``FIGURE lanes N`` and
+``FIGURE search_cycles N``. The locked goals hold the slot cycles times the lanes
+to at most 16 and the search cycles to at most 50,000. The model's own unit tests
+are in ``model/test_model.py``.
