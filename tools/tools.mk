@@ -1,0 +1,100 @@
+# ============================================================================
+# tools.mk
+# Command lines of synthesis, layout, simulation and equivalence
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Threads and libraries
+# ----------------------------------------------------------------------------
+NUM_THREADS := 8
+export NUM_THREADS
+
+KIT       := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SLOW_LIB  := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM_LIBS := $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
+             $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+LIBS      := $(SLOW_LIB) $(SRAM_LIBS)
+
+TOOL_FILES    := tools/tools.mk tools/synth.tcl tools/netlist.tcl
+TOOL_PROGRAMS := gatesyn laypnr poppy eqcheck openroad
+
+empty       :=
+space       := $(empty) $(empty)
+comma       := ,
+QUOTED_LIBS := $(subst $(space),$(comma)$(space),$(foreach lib,$(LIBS),'$(realpath $(lib))'))
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+# $(call synthesize,FOLDER,SDC,RTL FILES): netlist FOLDER/npd.v, its stages
+# for the equivalence check, reports and log
+define synthesize
+	rm -rf $(1)/stages $(1)/npd.v
+	gatesyn tools/synth.tcl $(1) $(2) $(3) > $(1)/synth.log 2>&1 \
+	  || { tail -n 30 $(1)/synth.log; exit 1; }
+	@grep -E '^(Warning|ERROR|Note: \[(FLOW-040|PROOF-001)\])' $(1)/synth.log || true
+endef
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+# $(call layout,STAGE,BUILD): runs flow/STAGE.tcl, which reads the database of
+# the stage before it from BUILD and writes its own there
+define layout
+	NPD_BUILD=$(2) laypnr -no_init -no_splash -threads $(NUM_THREADS) -exit flow/$(1).tcl \
+	  > $(2)/$(1)/$(1).log 2>&1 || { tail -n 40 $(2)/$(1)/$(1).log; exit 1; }
+	@grep -E '^(Floorplan|Scan|Place|Pdn|\[ERROR|\[WARNING)' $(2)/$(1)/$(1).log | head -n 60 || true
+endef
+
+# $(call draw,SCRIPT): a picture, drawn by OpenROAD from a DEF without a screen
+define draw
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(1)
+endef
+
+# $(call write_netlist,DATABASE,VERILOG): Verilog netlist of a stage's database
+define write_netlist
+	NETLIST_DB=$(1) NETLIST_OUT=$(2) laypnr -no_init -no_splash -exit tools/netlist.tcl \
+	  > $(2).log 2>&1 || { tail -n 20 $(2).log; exit 1; }
+endef
+
+# ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+# $(call simulate,FILE LIST,TOP,SEED,PLUSARGS): one four-state run
+define simulate
+	poppy sim -f $(1) --top $(2) --seed $(3) $(4)
+endef
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+# $(call equivalence,FOLDER,RTL FILES): proves FOLDER/in/net.v, the netlist
+# with its scan outputs taken off, against the RTL. The checker refuses paths
+# through links and inputs in its own folder, so it runs in the real folder
+# with the inputs one below. Scan is held in functional mode, and both clocks
+# are listed, so the check of pulses between clock domains is off.
+define equivalence
+	gatesyn ref --top npd $(foreach lib,$(LIBS),--lib $(lib)) --remove-port scan_out \
+	  --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(2) > $(1)/ref.log 2>&1 \
+	  || { tail -n 20 $(1)/ref.log; exit 1; }
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	  "  - ['in/net.v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: 'npd'" \
+	  "verilog_design2_top: 'npd'" \
+	  "liberty_files: [$(QUOTED_LIBS)]" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: ['clk_core', 'clk_cfg']" \
+	  "constants: {scan_en: 0}" \
+	  "control_rule: off" \
+	  "hints: ['in/stages']" \
+	  "threads: $(NUM_THREADS)" \
+	  "budget_wall_s: 1800" \
+	  "report_json: 'report.json'" \
+	  "log_file: 'eqcheck.log'" > $(1)/job.yaml
+	cd "$$(realpath $(1))" && eqcheck --config job.yaml > run.log 2>&1; \
+	  code=$$?; tail -n 15 run.log; echo "equivalence: exit $$code"; exit $$code
+endef
