@@ -1,0 +1,170 @@
+# ============================================================================
+# Makefile
+# Build, checks and sign-off of npd
+# ============================================================================
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.SUFFIXES:
+.DELETE_ON_ERROR:
+
+# build/ may be a link made by hand; a clean checkout gets a plain folder.
+$(shell if [ ! -d build ]; then if [ -L build ]; then mkdir -p "$$(readlink build)"; \
+  else mkdir -p build; fi; fi)
+
+include tools/tools.mk
+
+DESIGN    := npd
+BUILD     := build/$(DESIGN)
+CONFIG    := signoff/$(DESIGN).toml
+SDC_FUNC  := constraints/$(DESIGN)_func.sdc
+SDC_SHIFT := constraints/$(DESIGN)_shift.sdc
+RTL       := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+export NPD_BUILD := $(BUILD)
+
+.PHONY: all tools synth floorplan pdn place cts route final check-floorplan equivalence early \
+        model bench test signoff picture sim clean FORCE
+
+all: place
+
+tools:
+	@for program in $(TOOL_PROGRAMS) signoff python3 sha256sum; do \
+	  command -v $$program > /dev/null || { echo "tools: $$program is not installed"; exit 1; }; \
+	done
+	@[ -d "$(KIT)" ] || { echo "tools: no IHP kit in $(KIT)"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Stage stamps
+# ----------------------------------------------------------------------------
+# $(call stamp,FILE,INPUTS): FILE holds a hash of the inputs' contents and is
+# rewritten only when the hash changes, so a stage is redone when the content
+# of an input changes and never for a date alone. A missing input fails here.
+define stamp
+	@mkdir -p $(dir $(1))
+	@sha256sum $(2) | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+FLOW_COMMON := flow/config.tcl flow/setup.tcl tools/tools.mk
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+synth: $(BUILD)/synth/npd.v
+
+$(BUILD)/synth/inputs.sha256: FORCE
+	$(call stamp,$@,design.json $(RTL) $(SDC_FUNC) $(TOOL_FILES) scripts/synth_units.py)
+
+$(BUILD)/synth/npd.v: $(BUILD)/synth/inputs.sha256
+	$(call synthesize,$(BUILD)/synth,$(SDC_FUNC),$(RTL))
+	python3 scripts/synth_units.py $@ $(foreach lib,$(LIBS),--lib $(lib)) > $(BUILD)/synth/units.txt
+	cat $(BUILD)/synth/units.txt
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+# Each stage reads the previous stage's result, so its stamp holds that
+# result's content next to the stage's own scripts.
+floorplan: $(BUILD)/floorplan/npd.odb
+
+$(BUILD)/floorplan/inputs.sha256: FORCE | $(BUILD)/synth/npd.v
+	$(call stamp,$@,$(FLOW_COMMON) flow/scan.tcl flow/floorplan.tcl $(BUILD)/synth/npd.v)
+
+$(BUILD)/floorplan/npd.odb: $(BUILD)/floorplan/inputs.sha256
+	$(call layout,floorplan,$(BUILD))
+
+pdn: $(BUILD)/pdn/npd.odb
+
+$(BUILD)/pdn/inputs.sha256: FORCE | $(BUILD)/floorplan/npd.odb
+	$(call stamp,$@,$(FLOW_COMMON) flow/pdn.tcl $(BUILD)/floorplan/npd.odb)
+
+$(BUILD)/pdn/npd.odb: $(BUILD)/pdn/inputs.sha256
+	$(call layout,pdn,$(BUILD))
+
+place: $(BUILD)/place/npd.def
+
+$(BUILD)/place/inputs.sha256: FORCE | $(BUILD)/pdn/npd.odb
+	$(call stamp,$@,$(FLOW_COMMON) flow/scan.tcl flow/place.tcl $(SDC_FUNC) $(SDC_SHIFT) \
+	  $(BUILD)/pdn/npd.odb)
+
+$(BUILD)/place/npd.odb $(BUILD)/place/npd.def &: $(BUILD)/place/inputs.sha256
+	$(call layout,place,$(BUILD))
+
+# Later stages have no scripts yet.
+cts route final:
+	@echo "$@: flow/$@.tcl does not exist yet, so the layout ends at placement"; exit 1
+
+picture: place
+	$(call draw,flow/picture.tcl)
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+check-floorplan: place
+	python3 scripts/check_floorplan.py
+
+# The placed netlist, scan chains stitched, against the RTL, in functional
+# mode and without the scan outputs
+equivalence: place synth
+	rm -rf $(BUILD)/equivalence
+	mkdir -p $(BUILD)/equivalence/in
+	$(call write_netlist,$(BUILD)/place/npd.odb,$(BUILD)/equivalence/in/place.v)
+	python3 scripts/remove_ports.py scan_out $(BUILD)/equivalence/in/place.v $(BUILD)/equivalence/in/net.v
+	cp -r $(BUILD)/synth/stages $(BUILD)/equivalence/in/stages
+	$(call equivalence,$(BUILD)/equivalence,$(RTL))
+
+early: place
+	signoff run $(CONFIG) --early $(BUILD)/place/npd.def
+
+model:
+	python3 -m pytest -q -p no:cacheprovider model/test_model.py
+
+bench:
+	signoff run $(CONFIG) --only lock,design,bench,mutants
+
+# One bench run in the four-state simulator (TEST names the run), with the
+# kit's models of the memories and of the clock-gate cell
+TEST ?= workload
+SIM_MODELS := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+              $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+              $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+              $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+              $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+              $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+
+sim:
+	mkdir -p $(BUILD)/sim
+	python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + d["bench"]["files"]))' \
+	  > $(BUILD)/sim/files.f
+	printf '%s\n' -DFUNCTIONAL $(SIM_MODELS) >> $(BUILD)/sim/files.f
+	$(call simulate,$(BUILD)/sim/files.f,npd_tb,1,+test=$(TEST))
+
+# ----------------------------------------------------------------------------
+# Test and sign-off
+# ----------------------------------------------------------------------------
+# Every step runs and is timed, but for those after a failed layout stage.
+FLOW_STEPS  := synth floorplan pdn place
+FLOW_CHECKS := check-floorplan equivalence early
+
+test:
+	@passed=0; failed=0; broken=""; \
+	run() { \
+	  if [ -n "$$broken" ]; then echo "STEP $$1 NOT RUN after $$broken"; failed=$$((failed + 1)); return 1; fi; \
+	  start=$$(date +%s); verdict=PASS; \
+	  $(MAKE) --no-print-directory $$1 || verdict=FAIL; \
+	  echo "STEP $$1 $$verdict $$(( $$(date +%s) - start )) s"; \
+	  if [ $$verdict = PASS ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); return 1; fi; }; \
+	run model || true; \
+	run bench || true; \
+	for step in $(FLOW_STEPS); do run $$step || broken=$${broken:-$$step}; done; \
+	for step in $(FLOW_CHECKS); do run $$step || true; done; \
+	echo "test: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+signoff: final check-floorplan
+	signoff run $(CONFIG)
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:
