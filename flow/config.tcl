@@ -1,0 +1,104 @@
+# ============================================================================
+# config.tcl
+# Layout settings of npd by flow stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Design and files
+# ----------------------------------------------------------------------------
+set design            npd
+set build_dir         build/npd
+if {[info exists ::env(NPD_BUILD)]} {
+  set build_dir $::env(NPD_BUILD)
+}
+set netlist           $build_dir/synth/npd.v
+set sdc_func          constraints/npd_func.sdc
+set sdc_shift         constraints/npd_shift.sdc
+if {[info exists ::env(NPD_SDC_FUNC)]} {
+  set sdc_func $::env(NPD_SDC_FUNC)
+}
+if {[info exists ::env(NPD_SDC_SHIFT)]} {
+  set sdc_shift $::env(NPD_SDC_SHIFT)
+}
+set thread_count      8
+
+# Technology and cell views of the flow's platform, the ones that sign-off
+# reads the layout with; the kit's own technology LEF names its via rules
+# differently, so a DEF written with it does not read back there.
+set kit_dir           $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform_lef_dir  $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
+set tech_lef          $platform_lef_dir/sg13g2_tech.lef
+set cell_lef          $platform_lef_dir/sg13g2_stdcell.lef
+set sram_macros       {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# An empty die size is derived from the netlist's area; numbers freeze it.
+set utilization       0.46
+set aspect_ratio      1.5
+set die_width         {}
+set die_height        {}
+set keepout_share     0.25
+set site              CoreSite
+set site_width        0.48
+set row_height        3.78
+set core_margin_x     1.44
+set core_margin_y     3.78
+
+set track_pitch_x     0.48
+set track_pitch_y     0.42
+set min_routing_layer Metal1
+set max_routing_layer TopMetal1
+set keepout_layers    {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
+
+# Macro strips, west to east and south to north
+set north_macros      {u_accbank_l1_h1 u_accbank_l1_h6 u_bgbuf_p0_l1}
+set east_macros       {u_bgbuf_p1_l0 u_bgbuf_p1_l1}
+set south_macros      {u_accbank_l0_h1 u_accbank_l0_h6 u_bgbuf_p0_l0}
+set north_orient      R0
+set east_orient       R270
+set south_orient      MX
+set macro_gap         15.0
+set east_column_y     260.0
+set south_strip_x     200.0
+set macro_halo        10.0
+
+# Pin windows
+set replay_span       650.0
+set report_window     {20.0 240.0}
+set south_window      {10.0 190.0}
+set replay_layers     {Metal3 Metal5}
+set report_layers     {Metal3 Metal5}
+set south_layers      {Metal2 Metal4}
+
+# Scan twins of the kit's flops
+set scan_twins {
+  sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set rail_width        0.44
+set strap_width       4.0
+set strap_pitch       100.0
+set strap_offset      25.0
+set sram_strap_width  2.0
+set sram_strap_pitch  30.0
+set sram_strap_offset 10.5
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set scan_chains       8
+set scan_balance      0.10
+set lockup_latch      sg13g2_dllrq_1
+set scan_fanout       8
+set place_density     0.55
+set timing_driven     1
+set dont_use          {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set wns_limit         -0.44

@@ -1,0 +1,700 @@
+#!/usr/bin/env python3
+# ============================================================================
+# check_floorplan.py
+# Floorplan, keep-out, pin, macro and scan checks
+# ============================================================================
+"""Hold the placed layout and the flow's settings to the floorplan targets.
+
+Exit status 0 when every check passes, 1 with the reasons otherwise. With
+--fault-test, copies of the placed DEF are broken on purpose and each copy
+must fail.
+"""
+
+import argparse
+import math
+import os
+import re
+import shutil
+import sys
+import tempfile
+
+LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+CUTS = ["Cont", "Via1", "Via2", "Via3", "Via4", "TopVia1", "TopVia2"]
+ORIENT_DEF = {"R0": "N", "R90": "W", "R180": "S", "R270": "E",
+              "MY": "FN", "MYR90": "FW", "MX": "FS", "MXR90": "FE"}
+EDGE_RULES = [("replay_", "west"), ("report_", "east"), ("s_axi_", "south"),
+              ("clk_", "south"), ("rst_", "south"), ("scan_", "south")]
+
+
+# ----------------------------------------------------------------------------
+# Settings
+# ----------------------------------------------------------------------------
+def read_settings(path):
+    """Plain 'set name value' lines of the flow's settings, with substitution."""
+    values = {}
+    text = open(path).read()
+    for match in re.finditer(r"^set\s+(\w+)\s+(\{.*?\}|\S+)", text, re.M | re.S):
+        name, value = match.groups()
+        if value.startswith("{"):
+            value = value[1:-1]
+        value = re.sub(r"\$::env\((\w+)\)", lambda m: os.environ.get(m.group(1), ""), value)
+        value = re.sub(r"\$(\w+)", lambda m: values.get(m.group(1), m.group(0)), value)
+        values.setdefault(name, value)
+    if "NPD_BUILD" in os.environ:
+        values["build_dir"] = os.environ["NPD_BUILD"]
+    return values
+
+
+def words(value):
+    return value.split()
+
+
+# ----------------------------------------------------------------------------
+# LEF
+# ----------------------------------------------------------------------------
+class Lef:
+    def __init__(self):
+        self.sites = {}
+        self.macros = {}
+        self.vias = {}
+
+    def read(self, path):
+        text = open(path).read()
+        for name, body in re.findall(r"^\s*SITE\s+(\S+)(.*?)END\s+\1", text, re.M | re.S):
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+            if size:
+                self.sites[name] = (float(size.group(1)), float(size.group(2)))
+        for name, body in re.findall(r"^VIA\s+(\S+).*?\n(.*?)END\s+\1", text, re.M | re.S):
+            shapes = []
+            for layer, rects in re.findall(r"LAYER\s+(\S+)\s*;((?:\s*RECT[^;]*;)+)", body):
+                for rect in re.findall(r"RECT\s+([^;]+);", rects):
+                    shapes.append((layer, tuple(float(v) for v in rect.split())))
+            self.vias[name] = shapes
+        for name, body in re.findall(r"^MACRO\s+(\S+)(.*?)^END\s+\1", text, re.M | re.S):
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+            klass = re.search(r"CLASS\s+(\w+)", body)
+            pins = []
+            for pin, pin_body in re.findall(r"PIN\s+(\S+)(.*?)END\s+\1", body, re.S):
+                use = re.search(r"USE\s+(\w+)", pin_body)
+                if use and use.group(1) in ("POWER", "GROUND"):
+                    continue
+                for rect in re.findall(r"RECT\s+([^;]+);", pin_body):
+                    pins.append(tuple(float(v) for v in rect.split()))
+            self.macros[name] = {
+                "size": (float(size.group(1)), float(size.group(2))) if size else (0.0, 0.0),
+                "block": bool(klass and klass.group(1) == "BLOCK"),
+                "pins": pins,
+            }
+
+
+def pin_edge(macro):
+    """Edge of the unturned macro that holds all its signal pins."""
+    width, height = macro["size"]
+    edges = set()
+    for x1, y1, x2, y2 in macro["pins"]:
+        if y1 <= 0.01:
+            edges.add("south")
+        elif y2 >= height - 0.01:
+            edges.add("north")
+        elif x1 <= 0.01:
+            edges.add("west")
+        elif x2 >= width - 0.01:
+            edges.add("east")
+        else:
+            edges.add("inside")
+    return edges.pop() if len(edges) == 1 else None
+
+
+# Outward normal of each edge after turning, by DEF orientation
+TURN = {
+    "N":  {"south": (0, -1), "north": (0, 1), "west": (-1, 0), "east": (1, 0)},
+    "FS": {"south": (0, 1), "north": (0, -1), "west": (-1, 0), "east": (1, 0)},
+    "FN": {"south": (0, -1), "north": (0, 1), "west": (1, 0), "east": (-1, 0)},
+    "S":  {"south": (0, 1), "north": (0, -1), "west": (1, 0), "east": (-1, 0)},
+    "W":  {"south": (1, 0), "north": (-1, 0), "west": (0, -1), "east": (0, 1)},
+    "E":  {"south": (-1, 0), "north": (1, 0), "west": (0, 1), "east": (0, -1)},
+    "FW": {"south": (-1, 0), "north": (1, 0), "west": (0, -1), "east": (0, 1)},
+    "FE": {"south": (1, 0), "north": (-1, 0), "west": (0, 1), "east": (0, -1)},
+}
+
+
+def placed_box(x, y, orient, width, height):
+    if orient in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return (x, y, x + width, y + height)
+
+
+# ----------------------------------------------------------------------------
+# DEF
+# ----------------------------------------------------------------------------
+class Def:
+    def __init__(self, path):
+        self.text = open(path).read()
+        text = self.text
+        units = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text)
+        self.dbu = float(units.group(1)) if units else 1000.0
+        die = re.search(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+        self.die = tuple(int(v) / self.dbu for v in die.groups())
+        self.rows = [
+            (name, site, int(x) / self.dbu, int(y) / self.dbu, int(count), int(step) / self.dbu)
+            for name, site, x, y, count, step in re.findall(
+                r"^ROW\s+(\S+)\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+1\s+STEP\s+(\d+)",
+                text, re.M)]
+        self.components = []
+        for match in re.finditer(r"^\s*-\s+(\S+)\s+(\S+)((?:[^;])*);", self.section("COMPONENTS"), re.M):
+            name, master, rest = match.groups()
+            place = re.search(r"\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", rest)
+            if place:
+                status, x, y, orient = place.groups()
+                self.components.append((name, master, status, int(x) / self.dbu, int(y) / self.dbu, orient))
+            else:
+                self.components.append((name, master, "UNPLACED", None, None, None))
+        self.vias = self.read_vias()
+        self.pins = self.read_pins()
+        self.blockages = self.read_blockages()
+
+    def section(self, name):
+        match = re.search(r"^%s\s+\d+\s*;(.*?)^END\s+%s" % (name, name), self.text, re.M | re.S)
+        return match.group(1) if match else ""
+
+    def read_vias(self):
+        vias = {}
+        for match in re.finditer(r"^\s*-\s+(\S+)(.*?);", self.section("VIAS"), re.M | re.S):
+            name, body = match.groups()
+            shapes = []
+            for layer, a, b in re.findall(r"\+\s*RECT\s+(\S+)\s+\(([^)]*)\)\s*\(([^)]*)\)", body):
+                shapes.append((layer, tuple(int(v) / self.dbu for v in (a + " " + b).split())))
+            rule = re.search(r"CUTSIZE\s+(\d+)\s+(\d+).*?LAYERS\s+(\S+)\s+(\S+)\s+(\S+).*?"
+                             r"CUTSPACING\s+(\d+)\s+(\d+).*?ENCLOSURE\s+(\d+)\s+(\d+)\s+(\d+)\s+(\d+)",
+                             body, re.S)
+            if rule:
+                cut_x, cut_y = int(rule.group(1)), int(rule.group(2))
+                bottom, cut, top = rule.group(3), rule.group(4), rule.group(5)
+                space_x, space_y = int(rule.group(6)), int(rule.group(7))
+                bottom_x, bottom_y, top_x, top_y = (int(rule.group(i)) for i in range(8, 12))
+                rowcol = re.search(r"ROWCOL\s+(\d+)\s+(\d+)", body)
+                rows, cols = (int(rowcol.group(1)), int(rowcol.group(2))) if rowcol else (1, 1)
+                width = cols * cut_x + (cols - 1) * space_x
+                height = rows * cut_y + (rows - 1) * space_y
+                offset = [0, 0, 0, 0]
+                found = re.search(r"OFFSET\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)", body)
+                if found:
+                    offset = [int(v) for v in found.groups()]
+                origin = re.search(r"ORIGIN\s+(-?\d+)\s+(-?\d+)", body)
+                ox, oy = (int(origin.group(1)), int(origin.group(2))) if origin else (0, 0)
+                for layer, ex, ey, dx, dy in ((bottom, bottom_x, bottom_y, offset[0], offset[1]),
+                                              (cut, 0, 0, 0, 0),
+                                              (top, top_x, top_y, offset[2], offset[3])):
+                    shapes.append((layer, tuple(v / self.dbu for v in (
+                        ox + dx - width / 2 - ex, oy + dy - height / 2 - ey,
+                        ox + dx + width / 2 + ex, oy + dy + height / 2 + ey))))
+            vias[name] = shapes
+        return vias
+
+    def read_pins(self):
+        pins = []
+        for match in re.finditer(r"^\s*-\s+(\S+)\s+\+\s+NET\s+(\S+)(.*?);", self.section("PINS"), re.M | re.S):
+            name, net, body = match.groups()
+            special = "+ SPECIAL" in body
+            for port in re.split(r"\+\s+PORT", body):
+                place = re.search(r"\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", port)
+                if not place:
+                    continue
+                px, py = int(place.group(2)), int(place.group(3))
+                for layer, a, b in re.findall(r"\+\s+LAYER\s+(\S+)(?:\s+\w+\s+\d+)?\s+\(([^)]*)\)\s*\(([^)]*)\)", port):
+                    x1, y1 = (int(v) for v in a.split())
+                    x2, y2 = (int(v) for v in b.split())
+                    box = (px + min(x1, x2), py + min(y1, y2), px + max(x1, x2), py + max(y1, y2))
+                    pins.append((name, special, layer, tuple(v / self.dbu for v in box)))
+        return pins
+
+    def read_blockages(self):
+        found = []
+        for kind, a, b in re.findall(r"-\s+(LAYER\s+\S+|PLACEMENT)[^;]*?RECT\s+\(([^)]*)\)\s*\(([^)]*)\)",
+                                     self.section("BLOCKAGES")):
+            x1, y1 = (int(v) for v in a.split())
+            x2, y2 = (int(v) for v in b.split())
+            found.append((kind.replace("LAYER", "").strip(), (x1 / self.dbu, y1 / self.dbu,
+                                                                x2 / self.dbu, y2 / self.dbu)))
+        return found
+
+    def connections(self):
+        """Pins of each signal net, and the net of each instance pin."""
+        nets = {}
+        pin_net = {}
+        for match in re.finditer(r"^\s*-\s+(\S+)(.*?);", self.section("NETS"), re.M | re.S):
+            net, body = match.groups()
+            head = re.split(r"\+\s*(?:USE|ROUTED|FIXED|COVER|NOSHIELD|SOURCE|WEIGHT)", body)[0]
+            members = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
+            nets[net] = members
+            for inst, pin in members:
+                pin_net[(inst, pin)] = net
+        return nets, pin_net
+
+    def wires(self, section, special):
+        """Shapes of routed nets: (net, layer, box); vias expanded by their layers."""
+        shapes = []
+        for match in re.finditer(r"^\s*-\s+(\S+)(.*?);", self.section(section), re.M | re.S):
+            net, body = match.groups()
+            for route in re.split(r"\+\s*(?:ROUTED|FIXED|COVER|SHIELD\s+\S+|NOSHIELD)\b|\bNEW\b", body)[1:]:
+                shapes.extend((net, layer, box) for layer, box in self.route_shapes(route, special))
+            for layer, a, b in re.findall(r"\+\s*RECT\s+(\S+)\s+\(([^)]*)\)\s*\(([^)]*)\)", body):
+                x1, y1 = (int(v) for v in a.split())
+                x2, y2 = (int(v) for v in b.split())
+                shapes.append((net, layer, (x1 / self.dbu, y1 / self.dbu, x2 / self.dbu, y2 / self.dbu)))
+        return shapes
+
+    def route_shapes(self, route, special):
+        tokens = re.findall(r"\(|\)|[^\s()]+", route)
+        if not tokens:
+            return []
+        layer = tokens[0]
+        index = 1
+        width = 0.0
+        if special and index < len(tokens) and re.fullmatch(r"\d+", tokens[index]):
+            width = int(tokens[index]) / self.dbu
+            index += 1
+        shapes = []
+        points = []
+        last = None
+        while index < len(tokens):
+            token = tokens[index]
+            if token == "(":
+                end = tokens.index(")", index)
+                values = tokens[index + 1:end]
+                x = last[0] if values[0] == "*" else int(values[0]) / self.dbu
+                y = last[1] if values[1] == "*" else int(values[1]) / self.dbu
+                last = (x, y)
+                points.append(last)
+                index = end + 1
+                continue
+            if token == "+":
+                index += 2
+                continue
+            if token in ("RECT", "VIRTUAL", "MASK"):
+                index += 1
+                continue
+            if last is not None and (token in self.vias or token in LEF.vias):
+                for via_layer, (x1, y1, x2, y2) in self.vias.get(token) or LEF.vias.get(token, []):
+                    shapes.append((via_layer, (last[0] + x1, last[1] + y1, last[0] + x2, last[1] + y2)))
+            index += 1
+        half = width / 2 if width else 0.1
+        extend = 0.0 if special else half
+        for (x1, y1), (x2, y2) in zip(points, points[1:]):
+            if x1 == x2:
+                shapes.append((layer, (x1 - half, min(y1, y2) - extend, x1 + half, max(y1, y2) + extend)))
+            else:
+                shapes.append((layer, (min(x1, x2) - extend, y1 - half, max(x1, x2) + extend, y1 + half)))
+        return shapes
+
+
+LEF = Lef()
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def area(box):
+    return (box[2] - box[0]) * (box[3] - box[1])
+
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+class Checker:
+    def __init__(self, settings):
+        self.settings = settings
+        self.faults = []
+
+    def fail(self, message):
+        self.faults.append(message)
+        print("FAIL  " + message)
+
+    def note(self, message):
+        print("      " + message)
+
+    def outline(self, layout):
+        s = self.settings
+        x1, y1, x2, y2 = layout.die
+        margin_x, margin_y = float(s["core_margin_x"]), float(s["core_margin_y"])
+        row = float(s["row_height"])
+        side = round((y2 - y1) * float(s["keepout_share"]) / row) * row
+        keepout = (x2 - side, y2 - side, x2, y2)
+        core = (x1 + margin_x, y1 + margin_y, x2 - margin_x, y2 - margin_y)
+        return core, keepout, side
+
+    def utilization(self, layout, label):
+        core, keepout, _ = self.outline(layout)
+        cut = (max(core[0], keepout[0]), max(core[1], keepout[1]), core[2], core[3])
+        free = area(core) - area(cut)
+        cells = macros = 0.0
+        for name, master, *_ in layout.components:
+            if master not in LEF.macros:
+                self.fail("%s: component %s of unknown master %s" % (label, name, master))
+                continue
+            macro = LEF.macros[master]
+            if macro["block"]:
+                macros += macro["size"][0] * macro["size"][1]
+            else:
+                cells += macro["size"][0] * macro["size"][1]
+        percent = 100.0 * (cells + macros) / free
+        self.note("%s utilization %.2f%% (cells %.0f um2, macros %.0f um2, free core %.0f um2)"
+                  % (label, percent, cells, macros, free))
+        return percent
+
+    def check_outline(self, layout):
+        s = self.settings
+        x1, y1, x2, y2 = layout.die
+        width, height = x2 - x1, y2 - y1
+        _, keepout, side = self.outline(layout)
+        self.note("die %.2f x %.2f um, aspect %.3f, keep-out %.2f um square" % (width, height, width / height, side))
+        if abs(width / height - float(s["aspect_ratio"])) > 0.01:
+            self.fail("outline aspect %.3f is not %s" % (width / height, s["aspect_ratio"]))
+        if abs(side - height / 4) > float(s["row_height"]):
+            self.fail("keep-out side %.2f um is not a quarter of the height %.2f um" % (side, height))
+        for layer in LAYERS + ["PLACEMENT"]:
+            if not any(kind == layer and box[0] <= keepout[0] + 0.005 and box[1] <= keepout[1] + 0.005
+                       and box[2] >= keepout[2] - 0.005 and box[3] >= keepout[3] - 0.005
+                       for kind, box in layout.blockages):
+                self.fail("no %s blockage covers the keep-out" % layer.lower())
+
+    def check_keepout(self, layout):
+        _, keepout, _ = self.outline(layout)
+        die = layout.die
+        inside = lambda box: (box[0] >= die[0] - 0.001 and box[1] >= die[1] - 0.001
+                              and box[2] <= die[2] + 0.001 and box[3] <= die[3] + 0.001)
+        count = 0
+        for name, master, status, x, y, orient in layout.components:
+            if x is None or master not in LEF.macros:
+                continue
+            box = placed_box(x, y, orient, *LEF.macros[master]["size"])
+            if overlaps(box, keepout):
+                self.fail("keep-out holds component %s" % name)
+                count += 1
+        for name, site, x, y, number, step in layout.rows:
+            size = LEF.sites.get(site, (step, float(self.settings["row_height"])))
+            if overlaps((x, y, x + number * step, y + size[1]), keepout):
+                self.fail("keep-out holds row %s" % name)
+                count += 1
+        for section, special in (("NETS", False), ("SPECIALNETS", True)):
+            for net, layer, box in layout.wires(section, special):
+                if overlaps(box, keepout):
+                    self.fail("keep-out holds a %s shape of %s on %s" % (section.lower(), net, layer))
+                    count += 1
+                if not inside(box):
+                    self.fail("a %s shape of %s on %s leaves the die" % (section.lower(), net, layer))
+                    count += 1
+        for name, special, layer, box in layout.pins:
+            if overlaps(box, keepout):
+                self.fail("keep-out holds pin %s on %s" % (name, layer))
+                count += 1
+            if not inside(box):
+                self.fail("pin %s on %s leaves the die" % (name, layer))
+                count += 1
+        if count == 0:
+            self.note("keep-out holds no cell, row, wire, via or pin; every shape lies inside the die")
+
+    def check_pins(self, layout):
+        x1, y1, x2, y2 = layout.die
+        _, keepout, _ = self.outline(layout)
+        signal = [pin for pin in layout.pins if not pin[1]]
+        placed = set()
+        for name, special, layer, box in signal:
+            placed.add(name)
+            sides = [side for side, touch in (("west", box[0] <= x1), ("east", box[2] >= x2),
+                                              ("south", box[1] <= y1), ("north", box[3] >= y2)) if touch]
+            wanted = next((edge for prefix, edge in EDGE_RULES if name.startswith(prefix)), None)
+            if wanted is None:
+                self.fail("pin %s has no edge of its own" % name)
+            elif sides != [wanted]:
+                self.fail("pin %s lies on %s, not on the %s edge" % (name, "/".join(sides) or "no edge", wanted))
+            if wanted == "east" and box[3] > keepout[1]:
+                self.fail("pin %s lies beside the keep-out" % name)
+        for name, special, layer, box in layout.pins:
+            if special and (layer not in ("TopMetal1",)):
+                self.fail("supply pin %s on %s, not on TopMetal1" % (name, layer))
+        self.note("%d signal pins on their edges" % len(placed))
+
+    def check_macros(self, layout):
+        s = self.settings
+        plan = {}
+        for group in ("north", "east", "south"):
+            for name in words(s["%s_macros" % group]):
+                plan[name] = ORIENT_DEF[s["%s_orient" % group]]
+        x1, y1, x2, y2 = layout.die
+        middle = ((x1 + x2) / 2, (y1 + y2) / 2)
+        boxes = []
+        for name, master, status, x, y, orient in layout.components:
+            macro = LEF.macros.get(master)
+            if not macro or not macro["block"]:
+                continue
+            wrapper = re.split(r"[./]", name)[0]
+            if wrapper not in plan:
+                self.fail("macro %s is not in the plan" % name)
+                continue
+            planned = plan.pop(wrapper)
+            if x is None or status != "FIXED":
+                self.fail("macro %s is not fixed" % name)
+                continue
+            box = placed_box(x, y, orient, *macro["size"])
+            boxes.append((name, box))
+            if orient != planned:
+                self.fail("macro %s stands %s, planned %s" % (name, orient, planned))
+            edge = pin_edge(macro)
+            if edge is None:
+                self.fail("macro %s has pins on more than one edge" % master)
+                continue
+            normal = TURN[orient][edge]
+            if normal[0]:
+                pin_x = box[2] if normal[0] > 0 else box[0]
+                pin_point = (pin_x, (box[1] + box[3]) / 2)
+                room = (x2 - pin_x) if normal[0] > 0 else (pin_x - x1)
+            else:
+                pin_y = box[3] if normal[1] > 0 else box[1]
+                pin_point = ((box[0] + box[2]) / 2, pin_y)
+                room = (y2 - pin_y) if normal[1] > 0 else (pin_y - y1)
+            facing = normal[0] * (middle[0] - pin_point[0]) + normal[1] * (middle[1] - pin_point[1])
+            if facing <= 0 or room < 10.0:
+                self.fail("macro %s turns its pins away from the core (%s)" % (name, orient))
+            if box[0] < x1 or box[1] < y1 or box[2] > x2 or box[3] > y2:
+                self.fail("macro %s lies outside the die" % name)
+        for name in plan:
+            self.fail("planned macro %s is missing" % name)
+        for index, (name, box) in enumerate(boxes):
+            for other, other_box in boxes[index + 1:]:
+                if overlaps(box, other_box):
+                    self.fail("macros %s and %s overlap" % (name, other))
+        self.note("%d macros in the planned orientation, pins facing the core" % len(boxes))
+
+    def check_layers(self, layout):
+        s = self.settings
+        if s.get("min_routing_layer") != "Metal1" or s.get("max_routing_layer") != "TopMetal1":
+            self.fail("routing layers %s to %s, not Metal1 to TopMetal1"
+                      % (s.get("min_routing_layer"), s.get("max_routing_layer")))
+        count = 0
+        for section, special in (("NETS", False), ("SPECIALNETS", True)):
+            for net, layer, box in layout.wires(section, special):
+                if layer in ("TopMetal2", "TopVia2"):
+                    self.fail("%s shape of %s on %s" % (section.lower(), net, layer))
+                    count += 1
+        for name, special, layer, box in layout.pins:
+            if layer in ("TopMetal2", "TopVia2"):
+                self.fail("pin %s on %s" % (name, layer))
+                count += 1
+        if count == 0:
+            self.note("routing Metal1 to TopMetal1, nothing on TopMetal2")
+
+    def check_chains(self, layout, path):
+        s = self.settings
+        if not os.path.exists(path):
+            self.fail("no chain list %s" % path)
+            return
+        chains = {}
+        for line in open(path):
+            if line.startswith("#") or not line.strip():
+                continue
+            chain, position, name = line.split()
+            chains.setdefault(int(chain), []).append(name)
+        names = {component[0] for component in layout.components}
+        lengths = [len(chains[chain]) for chain in sorted(chains)]
+        self.note("%d chains of %s flops" % (len(chains), " ".join(str(n) for n in lengths)))
+        if len(chains) != int(s["scan_chains"]):
+            self.fail("%d chains, not %s" % (len(chains), s["scan_chains"]))
+        if lengths and (max(lengths) - min(lengths)) > float(s["scan_balance"]) * max(lengths):
+            self.fail("chains of %d to %d flops differ by more than %.0f%%"
+                      % (min(lengths), max(lengths), 100 * float(s["scan_balance"])))
+        masters = {component[0]: component[1] for component in layout.components}
+        nets, pin_net = layout.connections()
+        for chain, flops in sorted(chains.items()):
+            missing = [name for name in flops if name not in names]
+            if missing:
+                self.fail("chain %d names %d flops not in the layout, such as %s" % (chain, len(missing), missing[0]))
+                continue
+            if "reset_sync" in flops[-1] and fed_by_port(flops[-1], nets, pin_net, masters):
+                self.fail("chain %d ends on the synchronizer's first stage %s" % (chain, flops[-1]))
+            broken = trace_chain(chain, flops, nets, pin_net, masters)
+            if broken:
+                self.fail("chain %d is broken %s" % (chain, broken))
+        if not self.faults:
+            self.note("every chain runs from scan_in to scan_out through its flops in order")
+
+
+# Cells that pass scan data on: buffers, delay cells and lockup latches keep
+# it, inverters turn it, and the repair may hang a chain on either polarity.
+PASS_THROUGH = [("sg13g2_buf_", "A", "X", 0), ("sg13g2_dlygate", "A", "X", 0),
+                ("sg13g2_dllrq_", "D", "Q", 0), ("sg13g2_inv_", "A", "Y", 1)]
+
+
+def scan_sinks(net, nets, pin_net, masters):
+    """Scan data pins and ports reached from a net with its own polarity."""
+    sinks = set()
+    seen = set()
+    front = [(net, 0)]
+    while front:
+        net, turned = front.pop()
+        if net is None or (net, turned) in seen:
+            continue
+        seen.add((net, turned))
+        for inst, pin in nets.get(net, []):
+            if inst == "PIN":
+                if not turned:
+                    sinks.add(("PIN", pin))
+                continue
+            master = masters.get(inst, "")
+            if pin == "SCD" and not turned:
+                sinks.add((inst, pin))
+            for prefix, data_in, data_out, turn in PASS_THROUGH:
+                if master.startswith(prefix) and pin == data_in:
+                    front.append((pin_net.get((inst, data_out)), turned ^ turn))
+    return sinks
+
+
+def fed_by_port(flop, nets, pin_net, masters):
+    """A flop whose data comes from a port, through buffers at most."""
+    net = pin_net.get((flop, "D"))
+    for _ in range(8):
+        members = nets.get(net, [])
+        if any(inst == "PIN" for inst, pin in members):
+            return True
+        drivers = [inst for inst, pin in members if pin == "X" and masters.get(inst, "").startswith("sg13g2_buf_")]
+        if not drivers:
+            return False
+        net = pin_net.get((drivers[0], "A"))
+    return False
+
+
+def trace_chain(chain, flops, nets, pin_net, masters):
+    start = pin_net.get(("PIN", "scan_in[%d]" % chain))
+    if (flops[0], "SCD") not in scan_sinks(start, nets, pin_net, masters):
+        return "between scan_in[%d] and %s" % (chain, flops[0])
+    for previous, flop in zip(flops, flops[1:]):
+        if (flop, "SCD") not in scan_sinks(pin_net.get((previous, "Q")), nets, pin_net, masters):
+            return "between %s and %s" % (previous, flop)
+    if ("PIN", "scan_out[%d]" % chain) not in scan_sinks(pin_net.get((flops[-1], "Q")), nets, pin_net, masters):
+        return "between %s and scan_out[%d]" % (flops[-1], chain)
+    return ""
+
+
+# ----------------------------------------------------------------------------
+# Runs
+# ----------------------------------------------------------------------------
+def run_checks(settings, floorplan_def, placed_def, chain_file):
+    checker = Checker(settings)
+    for path in (floorplan_def, placed_def):
+        if not os.path.exists(path):
+            checker.fail("no layout %s" % path)
+    if checker.faults:
+        return checker.faults
+    floorplan = Def(floorplan_def)
+    placed = Def(placed_def)
+    target = 100.0 * float(settings["utilization"])
+    figure = checker.utilization(floorplan, "floorplan")
+    if abs(figure - target) > 1.0:
+        checker.fail("floorplan utilization %.2f%% is not %.0f%% +- 1" % (figure, target))
+    checker.utilization(placed, "placed")
+    checker.check_outline(placed)
+    checker.check_keepout(placed)
+    checker.check_pins(placed)
+    checker.check_macros(placed)
+    checker.check_layers(placed)
+    checker.check_chains(placed, chain_file)
+    return checker.faults
+
+
+# Each fault: the file it breaks, the words its report must hold, the change
+FAULTS = {
+    "macro at R90": ("def", "turns its pins away", lambda text: re.sub(
+        r"(u_bgbuf_p1_l0\S*\s+\S+\s+\+\s+FIXED\s+\([^)]*\)\s+)E", r"\1W", text, count=1)),
+    "pin on the north edge": ("def", "north", lambda text: re.sub(
+        r"(- report_valid \+ NET .*?\+ (?:PLACED|FIXED) \(\s*)(-?\d+)\s+(-?\d+)(\s*\)\s+)\w+",
+        lambda m: "%s%d %d%sN" % (m.group(1), int(m.group(2)) // 2, DIE_TOP[0] - 100, m.group(4)),
+        text, count=1, flags=re.S)),
+    "cell in the keep-out": ("def", "keep-out holds component", lambda text: re.sub(
+        r"(\n\s*- \S+ sg13g2_inv_1 \+ PLACED \()\s*-?\d+\s+-?\d+",
+        lambda m: "%s %d %d" % ((m.group(1),) + KEEPOUT_POINT[0]), text, count=1)),
+    "wire on TopMetal2": ("def", "on TopMetal2", lambda text: text.replace(
+        "+ ROUTED ", "+ ROUTED TopMetal2 2000 + SHAPE STRIPE ( 100000 100000 ) ( 300000 100000 )\n      NEW ", 1)),
+    "chain out of order": ("chains", "is broken", lambda text: re.sub(
+        r"^3 1 (\S+)\n3 2 (\S+)$", r"3 1 \2\n3 2 \1", text, count=1, flags=re.M)),
+}
+DIE_TOP = [0]
+KEEPOUT_POINT = [(0, 0)]
+
+
+def fault_test(settings, floorplan_def, placed_def, chain_file):
+    print("CLEAN %s" % placed_def)
+    if run_checks(settings, floorplan_def, placed_def, chain_file):
+        print("the unbroken layout fails, so no fault can be judged")
+        return False
+    layout = Def(placed_def)
+    _, keepout, _ = Checker(settings).outline(layout)
+    DIE_TOP[0] = int(round(layout.die[3] * layout.dbu))
+    KEEPOUT_POINT[0] = (int((keepout[0] + 20) * layout.dbu), int((keepout[1] + 20) * layout.dbu))
+    originals = {"def": layout.text, "chains": open(chain_file).read()}
+    caught = 0
+    folder = tempfile.mkdtemp(prefix="check_floorplan_")
+    try:
+        for name, (target, expected, breaker) in FAULTS.items():
+            print("FAULT %s" % name)
+            broken = breaker(originals[target])
+            if broken == originals[target]:
+                print("MISSED %s: the %s file could not be changed" % (name, target))
+                continue
+            path = os.path.join(folder, "broken." + target)
+            with open(path, "w") as handle:
+                handle.write(broken)
+            if target == "def":
+                faults = run_checks(settings, floorplan_def, path, chain_file)
+            else:
+                faults = run_checks(settings, floorplan_def, placed_def, path)
+            if any(expected in fault for fault in faults):
+                caught += 1
+                print("CAUGHT %s" % name)
+            else:
+                print("MISSED %s" % name)
+    finally:
+        shutil.rmtree(folder)
+    print("%d of %d faults caught" % (caught, len(FAULTS)))
+    return caught == len(FAULTS)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--config", default="flow/config.tcl")
+    parser.add_argument("--def", dest="placed_def")
+    parser.add_argument("--floorplan-def")
+    parser.add_argument("--chains")
+    parser.add_argument("--fault-test", action="store_true")
+    args = parser.parse_args()
+
+    if not os.path.exists(args.config):
+        print("FAIL  no settings file %s" % args.config)
+        return 1
+    settings = read_settings(args.config)
+    build = settings["build_dir"]
+    placed_def = args.placed_def or os.path.join(build, "place", settings["design"] + ".def")
+    floorplan_def = args.floorplan_def or os.path.join(build, "floorplan", settings["design"] + ".def")
+    chain_file = args.chains or os.path.join(build, "place", "scan_chains.txt")
+
+    views = [settings["tech_lef"], settings["cell_lef"]] + [
+        os.path.join(settings["kit_dir"], "sg13g2_sram", "lef", name + ".lef")
+        for name in words(settings["sram_macros"])]
+    for path in views:
+        if not os.path.exists(path):
+            print("FAIL  no LEF %s" % path)
+            return 1
+        LEF.read(path)
+
+    if args.fault_test:
+        return 0 if fault_test(settings, floorplan_def, placed_def, chain_file) else 1
+    faults = run_checks(settings, floorplan_def, placed_def, chain_file)
+    if faults:
+        print("check_floorplan: %d faults" % len(faults))
+        return 1
+    print("check_floorplan: pass")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
