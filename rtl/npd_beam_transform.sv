@@ -37,12 +37,13 @@ module npd_beam_transform
       valid_q <= '0;
     end else begin
       valid_q <= {valid_q[2:0], in_valid};
-
-      // Slots come at least SLOT_CYCLES apart. One closer than four cycles
-      // would replace the held output before out_valid.
-      slot_spacing: assert (!(in_valid && (|valid_q[2:0])));
     end
   end
+
+  // Slots come at least SLOT_CYCLES apart. One closer than four cycles would
+  // replace the held output before out_valid.
+  slot_spacing: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !(in_valid && (|valid_q[2:0])));
 
   assign out_valid = valid_q[3];
 

@@ -67,8 +67,12 @@ module npd_combiner
       if (beat_valid && last) begin
         comb_ctx <= beat_ctx;
       end
-      symbol_range: assert (!beat_valid || beat_symbol < 3'(SYMBOLS));
     end
   end
+
+  // Checked only once the synchronized reset is known, so that a four-state
+  // start does not trip it
+  symbol_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !beat_valid || beat_symbol < 3'(SYMBOLS));
 
 endmodule
