@@ -154,7 +154,7 @@ def workload_windows():
         (97, [(12, 8, 22, 90), (13, 2, 5, 75), (33, 13, 44, 65), (41, 4, 30, 50)], 3, None),
         (150, [(3, 1, 12, 80), (16, 5, 28, 78), (26, 9, 47, 76), (38, 12, 57, 74),
                (45, 14, 2, 72)], None, 5),
-        (255, [(7, 7, 15, 88), (31, 10, 40, 84)], 2, None),
+        (255, [(7, 7, 15, 88), (31, 10, 41, 84)], 2, None),
         (301, [(2, 4, 8, 90), (18, 0, 33, 80), (44, 15, 60, 70)], 3, None),
         (400, [(9, 6, 19, 85), (21, 3, 26, 80), (34, 9, 41, 75), (40, 12, 53, 70)], 4, None),
         (503, [(1, 2, 4, 90), (11, 5, 17, 70), (23, 8, 29, 60), (35, 11, 45, 55),
@@ -212,6 +212,21 @@ def ties_windows():
     for band in range(4):
         devices.append(Device(2 + 12 * band, 11, 20, 70, 1.1))
     return [Window(3, 60, 1, devices, sigma=0.0, seed=6000, above=5)]
+
+
+def accsat_windows():
+    # Full-scale devices without noise: a delay of 0 adds +1023 per hop-1 product and a
+    # delay of 32 adds -1024, so 64 products over 32 repetitions pass both 16-bit limits.
+    devices = [Device(5, 0, 0, 2000, 1.25 * math.pi), Device(30, 0, 32, 2000, 1.25 * math.pi)]
+    return [Window(1, 5, 32, devices, sigma=0.0, seed=9000, detect=2)]
+
+
+def rising_windows():
+    # Peaks rise along the candidate order, so each new candidate enters the list
+    # above the ones it holds and pushes them down.
+    devices = [Device(3 + 7 * index, (5 * index) % 16, 6 * index + 2, 60 + 10 * index)
+               for index in range(7)]
+    return [Window(4, 123, 1, devices, sigma=3.0, seed=9100, above=7)]
 
 
 def quiet_windows():
@@ -333,6 +348,8 @@ SETS = {
     "ties": ties_windows,
     "quiet": quiet_windows,
     "short": short_windows,
+    "accsat": accsat_windows,
+    "rising": rising_windows,
 }
 
 PURPOSE = {
@@ -346,6 +363,10 @@ PURPOSE = {
     "ties": "Exactly equal peaks at candidates 2, 14, 26 and 38, five candidates above T.",
     "quiet": "Noise only, no detection.",
     "short": "Six windows of 1 repetition for stall, framing and reset runs.",
+    "accsat": "32 repetitions of full-scale devices that drive accumulators to both "
+              "16-bit limits.",
+    "rising": "Peaks that rise along the candidate order, so entries of the four "
+              "strongest move down.",
 }
 
 README = """\

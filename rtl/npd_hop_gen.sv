@@ -93,8 +93,6 @@ module npd_hop_gen
   logic [4:0]       weight_double;
   logic [4:0]       f_sum;
   logic [3:0]       f_new;
-  logic [5:0]       offset_sum;
-  logic [3:0]       offset_new;
   logic             advance;
 
   assign running  = (f_index <= repetition + REP_W'(1));
@@ -115,22 +113,13 @@ module npd_hop_gen
     end
   end
 
-  // f(t) and the next offset
+  // f(t), which is also the offset O_t of repetition t
   always_comb begin
     f_sum = {1'b0, f_previous} + {1'b0, residue_new} + 5'd1;
     if (f_sum >= 5'd12) begin
       f_new = 4'(f_sum - 5'd12);
     end else begin
       f_new = f_sum[3:0];
-    end
-
-    offset_sum = {2'b0, offset_next} + {2'b0, f_new} + 6'd6;
-    if (offset_sum >= 6'd24) begin
-      offset_new = 4'(offset_sum - 6'd24);
-    end else if (offset_sum >= 6'd12) begin
-      offset_new = 4'(offset_sum - 6'd12);
-    end else begin
-      offset_new = offset_sum[3:0];
     end
   end
 
@@ -171,7 +160,7 @@ module npd_hop_gen
           f_index    <= f_index + REP_W'(1);
           f_previous <= f_new;
           if (f_index != '0) begin
-            offset_next <= offset_new;
+            offset_next <= f_new;
           end
         end else begin
           bit_phase <= bit_phase + 4'd1;
