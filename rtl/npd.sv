@@ -127,7 +127,6 @@ module npd
   logic                           accept;
   logic [ANTENNAS*2*SAMPLE_W-1:0] beat_data;
   logic                           beat_sop;
-  logic [2:0]                     beat_carrier;
   logic                           beat_valid;
   logic [2:0]                     beat_symbol;
   slot_ctx_t                      beat_ctx;
@@ -143,8 +142,7 @@ module npd
     .ready_next     (ready_next),
     .accept         (accept),
     .beat_data      (beat_data),
-    .beat_sop       (beat_sop),
-    .beat_carrier   (beat_carrier)
+    .beat_sop       (beat_sop)
   );
 
   logic                hop_start;
@@ -172,7 +170,6 @@ module npd
     .replay_carrier      (replay_carrier),
     .ready_next          (ready_next),
     .beat_sop            (beat_sop),
-    .beat_carrier        (beat_carrier),
     .beat_valid          (beat_valid),
     .beat_symbol         (beat_symbol),
     .beat_ctx            (beat_ctx),

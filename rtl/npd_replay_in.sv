@@ -19,8 +19,7 @@ module npd_replay_in
   input  logic                           ready_next,
   output logic                           accept,
   output logic [ANTENNAS*2*SAMPLE_W-1:0] beat_data,
-  output logic                           beat_sop,
-  output logic [2:0]                     beat_carrier
+  output logic                           beat_sop
 );
 
   assign accept = replay_valid && replay_ready;
@@ -35,13 +34,11 @@ module npd_replay_in
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      beat_data    <= '0;
-      beat_sop     <= 1'b0;
-      beat_carrier <= '0;
+      beat_data <= '0;
+      beat_sop  <= 1'b0;
     end else if (accept) begin
-      beat_data    <= replay_data;
-      beat_sop     <= replay_sop;
-      beat_carrier <= replay_carrier;
+      beat_data <= replay_data;
+      beat_sop  <= replay_sop;
     end
   end
 

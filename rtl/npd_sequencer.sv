@@ -16,7 +16,6 @@ module npd_sequencer
 
   // Port register
   input  logic                         beat_sop,
-  input  logic [2:0]                   beat_carrier,
 
   // Beats to the combiner, aligned with the port register
   output logic                         beat_valid,
@@ -271,22 +270,29 @@ module npd_sequencer
   // --------------------------------------------------------------------------
   // Window configuration
   // --------------------------------------------------------------------------
+  // The configuration is taken on the edge that accepts the start beat, so a
+  // register write completing on that same edge is not seen by the window.
   logic         window_start;
+  logic         sop_accept;
   carrier_cfg_t selected_cfg;
+  logic [8:0]   cell_id;
 
   assign window_start = beat_valid && beat_sop;
-  assign selected_cfg = carrier_cfg[beat_carrier];
+  assign sop_accept   = accept && replay_sop;
+  assign selected_cfg = carrier_cfg[replay_carrier];
   assign hop_start    = window_start;
-  assign hop_cell_id  = selected_cfg.cell_id;
+  assign hop_cell_id  = cell_id;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reps_m1          <= '0;
+      cell_id          <= '0;
       search_carrier   <= '0;
       search_threshold <= '0;
-    end else if (window_start) begin
+    end else if (sop_accept) begin
       reps_m1          <= selected_cfg.reps_m1;
-      search_carrier   <= beat_carrier;
+      cell_id          <= selected_cfg.cell_id;
+      search_carrier   <= replay_carrier;
       search_threshold <= selected_cfg.threshold;
     end
   end

@@ -1463,6 +1463,10 @@ module npd_tb;
   task automatic test_saturation();
     search_limit_check = 1'b1;
     run_set("saturation");
+    wait_words(120000);
+
+    // Accumulators driven to both 16-bit limits over 32 repetitions
+    run_set("accsat");
     finish_run();
   endtask
 
@@ -1475,6 +1479,10 @@ module npd_tb;
   task automatic test_ties();
     search_limit_check = 1'b1;
     run_set("ties");
+    wait_words(120000);
+
+    // Peaks rising along the candidate order push list entries down
+    run_set("rising");
     wait_words(120000);
 
     // BUSY while the summary word alone waits at the port
