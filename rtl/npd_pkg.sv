@@ -5,7 +5,7 @@
 package npd_pkg;
 
   // Sizing
-  localparam int LANES        = 2;
+  localparam int LANES        = 1;
   localparam int SLOT_CYCLES  = 16 / LANES;
   localparam int BEAMS        = 16;
   localparam int ANTENNAS     = 16;
