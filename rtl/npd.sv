@@ -136,7 +136,6 @@ module npd
     .rst_n          (rst_core_sync_n),
     .replay_data    (replay_data),
     .replay_sop     (replay_sop),
-    .replay_carrier (replay_carrier),
     .replay_valid   (replay_valid),
     .replay_ready   (replay_ready),
     .ready_next     (ready_next),

@@ -109,6 +109,13 @@ module npd_lane
     logic       first;
   } op_t;
 
+  // The bank lane is a constant at two lanes. Taking it from the parameter
+  // rather than from the pipeline flops, which reset to 0, lets synthesis
+  // drop those flops and the wider read-data multiplexers in lane 1.
+  function automatic logic lane_of(input logic stored_lane);
+    return (LANES == 2) ? LANE[0] : stored_lane;
+  endfunction
+
   logic                     valid1;
   logic                     valid2;
   op_t                      op1;
@@ -175,7 +182,7 @@ module npd_lane
 
   // Accumulator read, timed so its data meets the product
   assign acc_read      = valid2 && !op2.first;
-  assign acc_read_lane = op2.target.lane;
+  assign acc_read_lane = lane_of(op2.target.lane);
   assign acc_read_hop6 = op2.target.hop6;
   assign acc_read_addr = {op2.target.candidate, op2.target.beam_in_lane};
 
@@ -237,7 +244,7 @@ module npd_lane
   logic [BEAM_W-1:0]                    previous_q;
   logic [1:0][TREE_ROWS-1:0][SUM_W-1:0] tree_rows;
 
-  assign previous_beam = bgbuf_read_data[op2.target.lane][read_parity2][MUL_W-1:0];
+  assign previous_beam = bgbuf_read_data[lane_of(op2.target.lane)][read_parity2][MUL_W-1:0];
   assign previous_i    = previous_beam[BEAM_W-1:0];
   assign previous_q    = previous_beam[MUL_W-1:BEAM_W];
 
@@ -372,7 +379,7 @@ module npd_lane
   logic signed [ACC_W-1:0] stored_i;
   logic signed [ACC_W-1:0] stored_q;
 
-  assign stored   = acc_read_data[target4.lane][target4.hop6];
+  assign stored   = acc_read_data[lane_of(target4.lane)][target4.hop6];
   assign stored_i = stored[ACC_W-1:0];
   assign stored_q = stored[2*ACC_W-1:ACC_W];
 
@@ -401,7 +408,7 @@ module npd_lane
   end
 
   assign acc_write      = valid5;
-  assign acc_write_lane = target5.lane;
+  assign acc_write_lane = lane_of(target5.lane);
   assign acc_write_hop6 = target5.hop6;
   assign acc_write_addr = {target5.candidate, target5.beam_in_lane};
   assign acc_write_data = {sum_q5, sum_i5};

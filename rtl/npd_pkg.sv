@@ -48,8 +48,6 @@ package npd_pkg;
     logic       last_slot;
   } slot_ctx_t;
 
-  localparam int CTX_W = $bits(slot_ctx_t);
-
   // Per-carrier configuration as the register file holds it
   typedef struct packed {
     logic [8:0]          cell_id;

@@ -11,7 +11,6 @@ module npd_replay_in
   // Replay port
   input  logic [ANTENNAS*2*SAMPLE_W-1:0] replay_data,
   input  logic                           replay_sop,
-  input  logic [2:0]                     replay_carrier,
   input  logic                           replay_valid,
   output logic                           replay_ready,
 
