@@ -141,7 +141,8 @@ accepted. The sink may hold ``report_ready`` low for any time. The next window
 cannot start its search until its predecessor's summary word has been accepted,
 and the input stays not ready in the meantime, so no word is lost. With an
 always-ready sink the summary word is offered within 50,000 cycles of the last
-beat of the window.
+beat of the window. While ``report_ready`` stays high, the words of one window
+leave on consecutive cycles.
 
 4 Register map
 ==============

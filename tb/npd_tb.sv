@@ -1010,6 +1010,7 @@ module npd_tb;
   int          core_high_run     = 1000;
   int          core_last_low_run = 0;
   bit          report_held       = 1'b0;
+  bit          word_follows      = 1'b0;
   logic [63:0] report_held_word  = '0;
   bit          forbid_replay_ready = 1'b0;
   int          replay_progress_edge = 0;
@@ -1051,6 +1052,13 @@ module npd_tb;
       end
       report_held      = report_valid && !pin_report_ready;
       report_held_word = report_data;
+
+      // With the sink always ready, the words of a window leave back to back
+      if (word_follows && !report_valid)
+        fail("gap between the report words of one window with the sink always ready");
+      word_follows = report_valid && pin_report_ready && !report_data[63] && sink_percent == 100
+                  && !sink_stalls && !sink_hold && !sink_gated && !low_now;
+
       if (report_valid && pin_report_ready)
         accept_word(report_data);
 
