@@ -44,10 +44,10 @@ following table.
 |      | than 2^-20 of ``|X|^2`` moves the threshold  |          | sum of the squares, on the scale of N.       | ``test_mean_metric_equals_noise_mean``,  |
 |      | against N by a power of two.                 |          |                                              | ``test_threshold_boundary``              |
 +------+----------------------------------------------+----------+----------------------------------------------+------------------------------------------+
-| R7   | The cell area was underestimated. The        | medium   | Bottom-up estimate of 0.87 mm² and an        | first synthesis cell count               |
+| R7   | The cell area was underestimated. The        | medium   | Bottom-up estimate of 0.87 mm² and an        | first synthesis cell count, run record   |
 |      | parallel transform alone is about 0.43 mm²,  |          | outline of about 2,460 by 1,640 um until the |                                          |
 |      | so the first outline started at 52%          |          | first synthesis. ``LANES`` is set to the     |                                          |
-|      | utilization.                                 |          | value nearer the planned size.               |                                          |
+|      | utilization.                                 |          | value nearer the planned size (1).           | 01 in ``runs/``                          |
 +------+----------------------------------------------+----------+----------------------------------------------+------------------------------------------+
 | S1   | Gaps in ``replay_valid`` let a late fifth    | high     | The fifth beat of a slot is accepted no      | ``+test=gaps``, ``+test=stalls``         |
 |      | beat start a slot before the lanes have      |          | earlier than ``SLOT_CYCLES`` cycles after    |                                          |

@@ -16,8 +16,9 @@ per window leave on a 64-bit report port on the east edge. A 32-bit AXI4-Lite
 slave on the south edge holds the per-carrier configuration and the status.
 
 The sizing parameter is ``LANES``, the number of beam lanes through the
-multiply-accumulate (``npd_pkg``). It is 2 and the design also works at 1. A
-subcarrier slot takes ``SLOT_CYCLES`` = 16 / ``LANES`` cycles.
+multiply-accumulate (``npd_pkg``). It is 1, the value whose first synthesis
+lay nearer the planned size, and the design also works at 2. A subcarrier slot
+takes ``SLOT_CYCLES`` = 16 / ``LANES`` cycles.
 
 The main figures of the block are given in the following table.
 
@@ -26,11 +27,11 @@ Figure                               Value
 ===================================  =====================================
 Core clock (``clk_core``)            115 MHz (8.70 ns)
 Register clock (``clk_cfg``)         57.5 MHz, ``clk_core`` divided by two
-Subcarrier slot                      8 cycles (16 at one lane)
-Accumulation, 32 repetitions         49,152 cycles
+Subcarrier slot                      16 cycles (8 at two lanes)
+Accumulation, 32 repetitions         98,304 cycles (49,152 at two lanes)
 Timing search, last beat to summary  50,000 cycles at most
-Slot latency, fifth beat to write    24 cycles at most (32 at one lane)
-Standard cells (plan)                about 40,000 (0.87 mm²)
+Slot latency, fifth beat to write    32 cycles at most (24 at two lanes)
+Standard cells                       46,806 at the first synthesis (plan 32,000)
 SRAM macros                          8 (0.921 mm²)
 ===================================  =====================================
 
@@ -241,7 +242,7 @@ the report port has accepted the summary word of the previous window. It takes
 one bin per cycle, 48 x 16 x 64 = 49,152 cycles, plus its pipeline. The summary
 word is offered within 50,000 cycles of the last beat of the window when the
 report sink is always ready. A 32-repetition window accumulates in
-128 x 48 x 8 = 49,152 cycles.
+128 x 48 x 16 = 98,304 cycles at one lane (49,152 at two).
 
 The accumulators hold one window, so ``replay_ready`` stays low from the last
 beat of a window until its search has finished. This includes the wait for the
@@ -387,9 +388,13 @@ keep-out. A 3:2 rectangle of height H with a square keep-out of side H/4 has
 1.5 H² - H²/16 = 1.4375 H² of it, so H is about 1,645 um. The first estimate of
 the outline is about 2,460 by 1,640 um with a 410 um keep-out.
 
-**Placeholder.** The first synthesis re-derives the outline from its cell count
-at both ``LANES`` values, and the figures of this section are replaced then. The
-outline is fixed at RTL freeze.
+The first synthesis gave 51,841 cells at two lanes and 46,806 at one, so
+``LANES`` is 1. Its standard cells take 0.692 mm² with scan flops, less than the
+estimate, because the constant twiddle products and adder trees map to many
+small gates. With the macros this is 1.613 mm², so the core less the keep-out
+needs 3.507 mm² and H = (3.507 mm² / 1.4375)^1/2 = 1,562 um. Rounded to whole
+rows and sites, the outline is 2,347.20 by 1,564.92 um with a keep-out of
+393.12 um and 46.11% starting utilization. The outline is fixed at RTL freeze.
 
 7.2 Keep-out
 ------------
