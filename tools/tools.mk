@@ -43,12 +43,48 @@ endef
 define layout
 	NPD_BUILD=$(2) laypnr -no_init -no_splash -threads $(NUM_THREADS) -exit flow/$(1).tcl \
 	  > $(2)/$(1)/$(1).log 2>&1 || { tail -n 40 $(2)/$(1)/$(1).log; exit 1; }
-	@grep -E '^(Floorplan|Scan|Place|Pdn|\[ERROR|\[WARNING)' $(2)/$(1)/$(1).log | head -n 60 || true
+	@grep -E '^(Floorplan|Scan|Place|Pdn|Cts|Route|Final|\[ERROR|\[WARNING)' $(2)/$(1)/$(1).log \
+	  | head -n 60 || true
+endef
+
+# $(call views,CORNER,BUILD): flow/views.tcl at one corner, in a session of
+# its own, since a session with several corners gives every timing view the
+# slow corner's delays
+define views
+	NPD_BUILD=$(2) NPD_CORNER=$(1) laypnr -no_init -no_splash -threads $(NUM_THREADS) -exit \
+	  flow/views.tcl > $(2)/views/views_$(1).log 2>&1 || { tail -n 40 $(2)/views/views_$(1).log; exit 1; }
+	@grep -E '^(Views|\[ERROR|\[WARNING)' $(2)/views/views_$(1).log | head -n 60 || true
 endef
 
 # $(call draw,SCRIPT): a picture, drawn by OpenROAD from a DEF without a screen
 define draw
 	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(1)
+endef
+
+# $(call draw_layout,DEF,PNG): a picture of a stage's DEF at the width that
+# flow/config.tcl gives, drawn the same way
+define draw_layout
+	printf '%s\n' 'source flow/config.tcl' 'read_lef $$tech_lef' 'read_lef $$cell_lef' \
+	  'foreach macro $$sram_macros { read_lef $$kit_dir/sg13g2_sram/lef/$$macro.lef }' \
+	  'read_def $(1)' 'save_image -width $$picture_width $(2)' \
+	  | QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit /dev/stdin > $(2).log 2>&1 \
+	  || { tail -n 20 $(2).log; exit 1; }
+endef
+
+# $(call merge_gds,DEF,GDS): the layout streamed by KLayout with the kit's
+# cell and macro layouts; the macros' empty bit-cell frames may stay empty
+PLATFORM     := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_MACROS  := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+SRAM_FRAMES  := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+define merge_gds
+	$(PYTHON_EXE) scripts/gds_merge.py $(1) $(2) --map $(PLATFORM)/sg13g2.map \
+	  --lef $(PLATFORM)/lef/sg13g2_tech.lef --lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
+	  $(foreach macro,$(SRAM_MACROS),--lef $(KIT)/sg13g2_sram/lef/$(macro).lef) \
+	  --gds $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	  $(foreach macro,$(SRAM_MACROS),--gds $(KIT)/sg13g2_sram/gds/$(macro).gds) \
+	  --allow-empty '$(SRAM_FRAMES)' > $(2).log 2>&1 || { tail -n 20 $(2).log; exit 1; }
+	@grep '^gds_merge' $(2).log
 endef
 
 # $(call write_netlist,DATABASE,VERILOG): Verilog netlist of a stage's database
