@@ -22,8 +22,9 @@ RTL       := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 
 export NPD_BUILD := $(BUILD)
 
-.PHONY: all tools synth floorplan pdn place cts route final check-floorplan equivalence early \
-        model bench test signoff picture sim clean FORCE
+.PHONY: all tools synth floorplan pdn place cts route final gds views check-floorplan \
+        check-final equivalence early model bench test signoff signoff-timing picture sim \
+        scan-shift xprop power-sources clean FORCE
 
 all: place
 
@@ -90,9 +91,58 @@ $(BUILD)/place/inputs.sha256: FORCE | $(BUILD)/pdn/npd.odb
 $(BUILD)/place/npd.odb $(BUILD)/place/npd.def &: $(BUILD)/place/inputs.sha256
 	$(call layout,place,$(BUILD))
 
-# Later stages have no scripts yet.
-cts route final:
-	@echo "$@: flow/$@.tcl does not exist yet, so the layout ends at placement"; exit 1
+cts: $(BUILD)/cts/npd.odb
+
+$(BUILD)/cts/inputs.sha256: FORCE | $(BUILD)/place/npd.odb
+	$(call stamp,$@,$(FLOW_COMMON) flow/scan.tcl flow/cts.tcl $(SDC_FUNC) $(BUILD)/place/npd.odb)
+
+$(BUILD)/cts/npd.odb: $(BUILD)/cts/inputs.sha256
+	$(call layout,cts,$(BUILD))
+
+route: $(BUILD)/route/npd.odb
+
+$(BUILD)/route/inputs.sha256: FORCE | $(BUILD)/cts/npd.odb
+	$(call stamp,$@,$(FLOW_COMMON) flow/route.tcl $(SDC_FUNC) $(BUILD)/cts/npd.odb)
+
+$(BUILD)/route/npd.odb: $(BUILD)/route/inputs.sha256
+	$(call layout,route,$(BUILD))
+
+final: $(BUILD)/final/npd.def $(BUILD)/final/npd.png
+
+$(BUILD)/final/inputs.sha256: FORCE | $(BUILD)/route/npd.odb
+	$(call stamp,$@,$(FLOW_COMMON) flow/final.tcl $(SDC_FUNC) $(BUILD)/route/npd.odb)
+
+$(BUILD)/final/npd.odb $(BUILD)/final/npd.def $(BUILD)/final/npd.v &: $(BUILD)/final/inputs.sha256
+	$(call layout,final,$(BUILD))
+
+$(BUILD)/final/npd.png: $(BUILD)/final/npd.def
+	$(call draw_layout,$<,$@)
+
+# The layout with the kit's cell and macro layouts
+gds: $(BUILD)/final/npd.gds
+
+$(BUILD)/final/gds.sha256: FORCE | $(BUILD)/final/npd.def
+	$(call stamp,$@,tools/tools.mk scripts/gds_merge.py $(BUILD)/final/npd.def)
+
+$(BUILD)/final/npd.gds: $(BUILD)/final/gds.sha256
+	$(call merge_gds,$(BUILD)/final/npd.def,$@)
+
+# Hand-off views: abstract, timing models and parasitics by corner, netlist,
+# constraints, pin order and the GDS. Each corner is written in a session of
+# its own, so that no view takes another corner's delays.
+VIEWS := $(addprefix $(BUILD)/views/npd,.lef .v .sdc .pins _slow.lib _fast.lib _slow.spef _fast.spef)
+
+views: $(VIEWS) $(BUILD)/views/npd.gds
+
+$(BUILD)/views/inputs.sha256: FORCE | $(BUILD)/final/npd.odb
+	$(call stamp,$@,$(FLOW_COMMON) flow/views.tcl $(SDC_FUNC) $(BUILD)/final/npd.odb)
+
+$(VIEWS) &: $(BUILD)/views/inputs.sha256
+	$(call views,slow,$(BUILD))
+	$(call views,fast,$(BUILD))
+
+$(BUILD)/views/npd.gds: $(BUILD)/final/npd.gds
+	cp $< $@
 
 picture: place
 	$(call draw,flow/picture.tcl)
@@ -102,6 +152,10 @@ picture: place
 # ----------------------------------------------------------------------------
 check-floorplan: place
 	python3 scripts/check_floorplan.py
+
+# Keep-out, layers, pins and chains of the routed layout
+check-final: final
+	python3 scripts/check_floorplan.py --def $(BUILD)/final/npd.def
 
 # The placed netlist, scan chains stitched, against the RTL, in functional
 # mode and without the scan outputs
@@ -116,11 +170,22 @@ equivalence: place synth
 early: place
 	signoff run $(CONFIG) --early $(BUILD)/place/npd.def
 
+# Every scan chain of a stage's netlist shifted in shift mode, checked against
+# the chain list of placement. SCAN_STAGE=final once that stage exists.
+VERIF      := build/verif
+SCAN_STAGE ?= place
+
+scan-shift: $(SCAN_STAGE)
+	mkdir -p $(VERIF)/scan
+	$(call write_netlist,$(BUILD)/$(SCAN_STAGE)/npd.odb,$(VERIF)/scan/npd.v)
+	python3 scripts/scan_shift.py --netlist $(VERIF)/scan/npd.v \
+	  --chains $(BUILD)/place/scan_chains.txt --build $(VERIF)/scan
+
 model:
 	python3 -m pytest -q -p no:cacheprovider model/test_model.py
 
 bench:
-	signoff run $(CONFIG) --only lock,design,bench,mutants
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage
 
 # One bench run in the four-state simulator (TEST names the run), with the
 # kit's models of the memories and of the clock-gate cell
@@ -138,6 +203,17 @@ sim:
 	  > $(BUILD)/sim/files.f
 	printf '%s\n' -DFUNCTIONAL $(SIM_MODELS) >> $(BUILD)/sim/files.f
 	$(call simulate,$(BUILD)/sim/files.f,npd_tb,1,+test=$(TEST))
+
+# Both resets at their minimum length from an unknown start, four-state, on
+# the RTL. XPROP_FAULT=1 runs a copy in which s_axi_bvalid has lost its
+# reset, and that run must fail.
+XPROP_SEED ?= 1
+XPROP_DIR  := $(VERIF)/xprop$(if $(XPROP_FAULT),-fault)
+
+xprop:
+	python3 tests/xprop/xprop.py prepare $(XPROP_DIR) $(SIM_MODELS) $(if $(XPROP_FAULT),--fault)
+	$(call simulate,$(XPROP_DIR)/files.f,npd_xprop_tb,$(XPROP_SEED),) > $(XPROP_DIR)/run.log 2>&1; \
+	  python3 tests/xprop/xprop.py judge $(XPROP_DIR)/run.log $$?
 
 # ----------------------------------------------------------------------------
 # Test and sign-off
@@ -161,8 +237,27 @@ test:
 	echo "test: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-signoff: final check-floorplan
-	signoff run $(CONFIG)
+# The whole level from synthesis to GDS, the project's own checks of the
+# layout, scan, reset and latency targets, then the sign-off command. Every
+# step runs, and any failure fails the target.
+signoff: final gds
+	@status=0; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory check-final || status=1; \
+	$(MAKE) --no-print-directory scan-shift SCAN_STAGE=final || status=1; \
+	$(MAKE) --no-print-directory xprop || status=1; \
+	bash tb/run_lane_latency.sh || status=1; \
+	signoff run $(CONFIG) || status=1; \
+	exit $$status
+
+# Feed points of the static drop, from the final layout's supply straps
+power-sources: final
+	python3 scripts/pin_order.py --feed-pitch 200 --power-toml signoff/npd_power.toml \
+	  $(BUILD)/final/npd.def > /dev/null
+
+# Timing, limits and clocks of the final layout alone, between layouts
+signoff-timing: final
+	signoff run $(CONFIG) --only slack,electrical,clocks --out $(BUILD)/signoff-timing
 
 clean:
 	rm -rf $(BUILD)

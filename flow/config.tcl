@@ -35,10 +35,12 @@ set sram_macros       {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_b
 # Floorplan
 # ----------------------------------------------------------------------------
 # An empty die size is derived from the netlist's area; numbers freeze it.
+# The outline was frozen at RTL freeze, from the 46% of the first synthesis
+# at one lane.
 set utilization       0.46
 set aspect_ratio      1.5
-set die_width         {}
-set die_height        {}
+set die_width         2347.20
+set die_height        1564.92
 set keepout_share     0.25
 set site              CoreSite
 set site_width        0.48
@@ -102,3 +104,57 @@ set place_density     0.55
 set timing_driven     1
 set dont_use          {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set wns_limit         -0.44
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# Liberty's fanout limit of 8 binds the leaves of the tree too.
+set cts_cluster_size   8
+set cts_max_skew       0.15
+
+# Delay buffers at the roots of the clk_cfg tree and of the macro branch,
+# in a row above the clock pins
+set delay_buffer       sg13g2_buf_4
+set delay_tolerance    0.05
+set delay_limit        30
+set delay_step         10.0
+set delay_row_offset   20.0
+
+# Early SRAM clocks, at the slow corner
+set sram_clock_advance 0.50
+set sram_clock_buffer  sg13g2_buf_8
+
+# Repair margins behind the tree; hold into the SRAM inputs needs 0.1 ns
+set cts_setup_margin   0.30
+set cts_hold_margin    0.10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# Metal1 holds the cells' pins and rails alone. Wires on it beside a flop's
+# pin leave notches that the routing check marks, so routing starts on Metal2.
+set route_min_layer    Metal2
+
+# Share of each layer's tracks held back from global routing, most on the
+# lower layers that the cells' pins and the rails crowd
+set layer_adjustments {
+  Metal2    0.55
+  Metal3    0.45
+  Metal4    0.15
+  Metal5    0.15
+  TopMetal1 0.15
+}
+set route_setup_margin 0.30
+set route_hold_margin  0.10
+set antenna_diode      sg13g2_antennanp
+set antenna_margin     30
+set fill_cells         {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ----------------------------------------------------------------------------
+# Final
+# ----------------------------------------------------------------------------
+# Nominal extraction rules of the kit's flow platform, and the share of their
+# capacitance at each corner, as sign-off takes it
+set rcx_rules          $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+set corner_capacitance {slow 1.12 fast 0.88}
+set picture_width      800

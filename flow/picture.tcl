@@ -14,4 +14,4 @@ foreach macro $sram_macros {
 }
 read_def $build_dir/place/$design.def
 
-save_image -width 1600 $build_dir/place/$design.png
+save_image -width $picture_width $build_dir/place/$design.png

@@ -18,7 +18,7 @@ proc swap_scan_flops {} {
 
   set enable_net [[$block findBTerm scan_en] getNet]
   set tie_cell   [odb::dbInst_create $block [$db findMaster sg13g2_tielo] scan_data_tie]
-  set tie_net    [odb::dbNet_create $block scan_data_tie]
+  set tie_net    [odb::dbNet_create $block scan_data_low]
   [$tie_cell findITerm L_LO] connect $tie_net
 
   set count [dict create]
@@ -219,9 +219,9 @@ proc stitch_scan_chains {chain_file} {
   # Lockup latches hold the data for half a cycle where a chain passes from
   # one clock to the other.
   set tie_high [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] scan_lockup_tie]
-  set high_net [odb::dbNet_create $block scan_lockup_tie]
+  set high_net [odb::dbNet_create $block scan_lockup_high]
   [$tie_high findITerm L_HI] connect $high_net
-  set tie_net  [$block findNet scan_data_tie]
+  set tie_net  [$block findNet scan_data_low]
   set latches 0
 
   set file [open $chain_file w]
@@ -237,7 +237,7 @@ proc stitch_scan_chains {chain_file} {
         set latch [odb::dbInst_create $block [$db findMaster $lockup_latch] "scan_lockup_$latches"]
         $latch setLocation {*}[$previous_inst getLocation]
         $latch setPlacementStatus PLACED
-        set latch_net [odb::dbNet_create $block "scan_lockup_$latches"]
+        set latch_net [odb::dbNet_create $block "scan_lockup_${latches}_out"]
         [$latch findITerm D] connect $previous_net
         [$latch findITerm GATE_N] connect [[$previous_inst findITerm CLK] getNet]
         [$latch findITerm RESET_B] connect $high_net
