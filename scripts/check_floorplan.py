@@ -271,6 +271,14 @@ class Def:
             if token == "+":
                 index += 2
                 continue
+            # A patch is a rectangle relative to the point before it, not a point
+            if token == "RECT" and last is not None and tokens[index + 1:index + 2] == ["("] \
+                    and tokens.index(")", index) == index + 6:
+                end = index + 6
+                x1, y1, x2, y2 = (int(value) / self.dbu for value in tokens[index + 2:end])
+                shapes.append((layer, (last[0] + x1, last[1] + y1, last[0] + x2, last[1] + y2)))
+                index = end + 1
+                continue
             if token in ("RECT", "VIRTUAL", "MASK"):
                 index += 1
                 continue
@@ -291,8 +299,13 @@ class Def:
 LEF = Lef()
 
 
+# Shapes that only touch, within rounding of the database units, do not overlap
+TOUCH = 1e-4
+
+
 def overlaps(a, b):
-    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+    return (a[0] < b[2] - TOUCH and b[0] < a[2] - TOUCH
+            and a[1] < b[3] - TOUCH and b[1] < a[3] - TOUCH)
 
 
 def area(box):
@@ -334,6 +347,10 @@ class Checker:
                 self.fail("%s: component %s of unknown master %s" % (label, name, master))
                 continue
             macro = LEF.macros[master]
+
+            # Fill cells only take up what the rest leaves free
+            if master.startswith("sg13g2_fill_"):
+                continue
             if macro["block"]:
                 macros += macro["size"][0] * macro["size"][1]
             else:

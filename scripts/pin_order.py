@@ -151,6 +151,7 @@ def feed_points(supplies, die, pitch):
 
 def write_power(path, points, pitch):
     with open(path, "w") as out:
+        out.write("# Written by scripts/pin_order.py from the final DEF; do not edit.\n")
         out.write("# Feed points where the top level's TopMetal2 straps, every "
                   f"{pitch:g} um per net, cross the block's TopMetal1 straps\n")
         out.write("[power]\n")
