@@ -137,7 +137,7 @@ proc stitch_scan_chains {chain_file} {
   set block [ord::get_db_block]
   set scan_masters [dict values $scan_twins]
 
-  # Flops by clock domain; the reset synchronizers lead their domain
+  # Flops by clock domain; the reset synchronizers come first in their domain
   set domains [dict create]
   set leading [dict create]
   set sync_flops {}

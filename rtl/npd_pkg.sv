@@ -1,6 +1,6 @@
 // ============================================================================
 // npd_pkg.sv
-// Sizes, context record and helpers of the detector
+// Sizes, context record and types of the detector
 // ============================================================================
 package npd_pkg;
 
