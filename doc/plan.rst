@@ -394,7 +394,11 @@ estimate, because the constant twiddle products and adder trees map to many
 small gates. With the macros this is 1.613 mm², so the core less the keep-out
 needs 3.507 mm² and H = (3.507 mm² / 1.4375)^1/2 = 1,562 um. Rounded to whole
 rows and sites, the outline is 2,347.20 by 1,564.92 um with a keep-out of
-393.12 um and 46.11% starting utilization. The outline is fixed at RTL freeze.
+393.12 um and 46.11% starting utilization.
+
+The RTL was frozen at commit f98684d. The outline is fixed from then on at
+2,347.20 by 1,564.92 um, a die area of 3.673 mm², and a later RTL change needs
+a reason from a report, a review or a failing test.
 
 7.2 Keep-out
 ------------

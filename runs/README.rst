@@ -12,7 +12,12 @@ Run   Commit   LANES   Stage        WNS       TNS     Hold    Overflow  DRC    A
 01    c07d341  2 / 1   synthesis    -1.50     n/a     n/a     n/a       n/a    682,109
 02    c07d341  2       placement    +0.550    0       n/a     n/a       n/a    729,126
 03    4debcc4  1       placement    +0.472    0       n/a     n/a       n/a    691,500
+04    83b9535  1       final        +0.166    0       +0.088  0         0      747,467
+05    83b9535  1       sign-off     +0.592    0       +0.121  0         0      747,467
 ====  =======  ======  ===========  ========  ======  ======  ========  =====  ===========
+
+Run 04 gives the flow's own extraction, run 05 the sign-off's. Hold is the
+worst over both corners.
 
 Hold is judged from the clock tree on. The synthesis figures are by ideal
 clocks and fan-out wires.
