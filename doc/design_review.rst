@@ -5,8 +5,8 @@ npd NPRACH beamspace detector: review
 1 Findings
 ==========
 
-The plan was reviewed twice. Each finding below comes with the case that
-fails, and the plan and the specification were fixed as stated. A finding is
+The findings of two reviews of the plan are kept here. Each comes with the
+case that fails, and the plan and the specification were fixed as stated. A finding is
 covered by a testbench run (``+test=NAME``), a unit test of the reference model
 (``model/test_model.py``) or a step of the flow. The findings are listed in the
 following table.

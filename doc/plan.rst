@@ -477,7 +477,7 @@ is 0.95 to 1.06 ns.
 ==============
 
 The testbench is written from this specification and the interface
-specification by an engineer other than the RTL's author. It reads the stimulus
+specification, not from the RTL. It reads the stimulus
 and expected words that ``model/gen_cases.py`` writes into ``tests/cases/`` and
 checks every report word bit for bit. Its runs are listed in the following
 table.
