@@ -54,3 +54,14 @@ boxes to DRC and LVS. The rtl check rests on 20,000 random cycles for 382 of
 survived (a lost reset of the lane's accumulator-read hop select): the
 register is loaded by every operation before a read can use it, so no test
 can tell it apart.
+
+5 Rebuild
+=========
+
+``make signoff`` in a clean checkout of commit eccdcf4 rebuilt the level from
+synthesis to GDS, passed both floorplan checks, the scan shift of the final
+netlist, the four-state reset run and the lane latency bench, and ended with::
+
+    SIGNOFF PASS npd: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The record check then compared its figures with runs/signoff.csv and passed.
