@@ -75,3 +75,8 @@ max = 16
 [[goal]]
 figure = "bench_search_cycles"
 max = 50000
+
+# Outline, fixed at RTL freeze: 2,347.20 x 1,564.92 um (3:2, 46% start)
+[[goal]]
+figure = "die_area_um2"
+max = 3673200
