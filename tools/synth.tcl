@@ -6,12 +6,14 @@
 lassign $argv out_dir sdc_file
 set rtl_files [lrange $argv 2 end]
 set kit       $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform  $::env(FLOW_HOME)/platforms/ihp-sg13g2
 
 # ----------------------------------------------------------------------------
 # Libraries
 # ----------------------------------------------------------------------------
 # The standard cells come first, since the first library sets the units.
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+# Their timing is the flow platform's copy, which sign-off reads too.
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef

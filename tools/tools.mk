@@ -9,8 +9,10 @@
 NUM_THREADS := 8
 export NUM_THREADS
 
+# Cell timing from the flow platform's copy of the kit's Liberty, which
+# sign-off reads too; the kit's own release has other tables.
 KIT       := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-SLOW_LIB  := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SLOW_LIB  := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SRAM_LIBS := $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
              $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 LIBS      := $(SLOW_LIB) $(SRAM_LIBS)
@@ -45,6 +47,25 @@ define layout
 	  > $(2)/$(1)/$(1).log 2>&1 || { tail -n 40 $(2)/$(1)/$(1).log; exit 1; }
 	@grep -E '^(Floorplan|Scan|Place|Pdn|Cts|Route|Final|\[ERROR|\[WARNING)' $(2)/$(1)/$(1).log \
 	  | head -n 60 || true
+endef
+
+# $(call report,STAGE,MODE,CORNER,BUILD): extracted timing of a stage in one
+# mode at one corner, in a session of its own
+define report
+	mkdir -p $(4)/report/$(1)
+	NPD_BUILD=$(4) NPD_STAGE=$(1) NPD_MODE=$(2) NPD_CORNER=$(3) laypnr -no_init -no_splash \
+	  -threads $(NUM_THREADS) -exit flow/report.tcl > $(4)/report/$(1)/$(2)_$(3).log 2>&1 \
+	  || { tail -n 40 $(4)/report/$(1)/$(2)_$(3).log; exit 1; }
+	@grep -E '^(Report|\[ERROR)' $(4)/report/$(1)/$(2)_$(3).log || true
+endef
+
+# $(call extract,STAGE,BUILD): parasitics of a routed stage's DEF by corner.
+# The open extractor that sign-off uses stands in here, since the layout
+# tool's own extraction read 2.4% more capacitance than sign-off's.
+define extract
+	NPD_BUILD=$(2) NPD_STAGE=$(1) openroad -no_init -no_splash -threads $(NUM_THREADS) -exit \
+	  flow/extract.tcl > $(2)/$(1)/extract.log 2>&1 || { tail -n 20 $(2)/$(1)/extract.log; exit 1; }
+	@grep -E '^(Extract|\[ERROR)' $(2)/$(1)/extract.log || true
 endef
 
 # $(call views,CORNER,BUILD): flow/views.tcl at one corner, in a session of
