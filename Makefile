@@ -22,7 +22,7 @@ RTL       := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 
 export NPD_BUILD := $(BUILD)
 
-.PHONY: all tools synth floorplan pdn place cts route final gds views check-floorplan \
+.PHONY: all tools synth floorplan pdn place cts route eco final report gds views check-floorplan \
         check-final equivalence early model bench test signoff signoff-timing picture sim \
         scan-shift xprop power-sources clean FORCE
 
@@ -85,7 +85,7 @@ $(BUILD)/pdn/npd.odb: $(BUILD)/pdn/inputs.sha256
 place: $(BUILD)/place/npd.def
 
 $(BUILD)/place/inputs.sha256: FORCE | $(BUILD)/pdn/npd.odb
-	$(call stamp,$@,$(FLOW_COMMON) flow/scan.tcl flow/place.tcl $(SDC_FUNC) $(SDC_SHIFT) \
+	$(call stamp,$@,$(FLOW_COMMON) flow/scan.tcl flow/spares.tcl flow/place.tcl $(SDC_FUNC) $(SDC_SHIFT) \
 	  $(BUILD)/pdn/npd.odb)
 
 $(BUILD)/place/npd.odb $(BUILD)/place/npd.def &: $(BUILD)/place/inputs.sha256
@@ -94,7 +94,7 @@ $(BUILD)/place/npd.odb $(BUILD)/place/npd.def &: $(BUILD)/place/inputs.sha256
 cts: $(BUILD)/cts/npd.odb
 
 $(BUILD)/cts/inputs.sha256: FORCE | $(BUILD)/place/npd.odb
-	$(call stamp,$@,$(FLOW_COMMON) flow/scan.tcl flow/cts.tcl $(SDC_FUNC) $(BUILD)/place/npd.odb)
+	$(call stamp,$@,$(FLOW_COMMON) flow/scan.tcl flow/spares.tcl flow/cts.tcl $(SDC_FUNC) $(BUILD)/place/npd.odb)
 
 $(BUILD)/cts/npd.odb: $(BUILD)/cts/inputs.sha256
 	$(call layout,cts,$(BUILD))
@@ -104,19 +104,57 @@ route: $(BUILD)/route/npd.odb
 $(BUILD)/route/inputs.sha256: FORCE | $(BUILD)/cts/npd.odb
 	$(call stamp,$@,$(FLOW_COMMON) flow/route.tcl $(SDC_FUNC) $(BUILD)/cts/npd.odb)
 
-$(BUILD)/route/npd.odb: $(BUILD)/route/inputs.sha256
+$(BUILD)/route/npd.odb $(BUILD)/route/npd.def &: $(BUILD)/route/inputs.sha256
 	$(call layout,route,$(BUILD))
+
+# Parasitics of a routed stage by corner, from its DEF
+CORNERS := slow fast
+MODES   := func shift
+
+$(BUILD)/route/spef.sha256: FORCE | $(BUILD)/route/npd.def
+	$(call stamp,$@,flow/config.tcl flow/extract.tcl tools/tools.mk $(BUILD)/route/npd.def)
+
+$(BUILD)/route/npd_slow.spef $(BUILD)/route/npd_fast.spef &: $(BUILD)/route/spef.sha256
+	$(call extract,route,$(BUILD))
+
+# Repair on the routed layout and its extracted parasitics
+eco: $(BUILD)/eco/npd.odb
+
+$(BUILD)/eco/inputs.sha256: FORCE | $(BUILD)/route/npd_slow.spef
+	$(call stamp,$@,$(FLOW_COMMON) flow/eco.tcl $(SDC_FUNC) $(BUILD)/route/npd.odb \
+	  $(BUILD)/route/npd_slow.spef $(BUILD)/route/npd_fast.spef)
+
+$(BUILD)/eco/npd.odb: $(BUILD)/eco/inputs.sha256
+	$(call layout,eco,$(BUILD))
 
 final: $(BUILD)/final/npd.def $(BUILD)/final/npd.png
 
-$(BUILD)/final/inputs.sha256: FORCE | $(BUILD)/route/npd.odb
-	$(call stamp,$@,$(FLOW_COMMON) flow/final.tcl $(SDC_FUNC) $(BUILD)/route/npd.odb)
+$(BUILD)/final/inputs.sha256: FORCE | $(BUILD)/eco/npd.odb
+	$(call stamp,$@,$(FLOW_COMMON) flow/final.tcl $(SDC_FUNC) $(BUILD)/eco/npd.odb)
 
 $(BUILD)/final/npd.odb $(BUILD)/final/npd.def $(BUILD)/final/npd.v &: $(BUILD)/final/inputs.sha256
 	$(call layout,final,$(BUILD))
 
 $(BUILD)/final/npd.png: $(BUILD)/final/npd.def
 	$(call draw_layout,$<,$@)
+
+$(BUILD)/final/spef.sha256: FORCE | $(BUILD)/final/npd.def
+	$(call stamp,$@,flow/config.tcl flow/extract.tcl tools/tools.mk $(BUILD)/final/npd.def)
+
+$(BUILD)/final/npd_slow.spef $(BUILD)/final/npd_fast.spef &: $(BUILD)/final/spef.sha256
+	$(call extract,final,$(BUILD))
+
+# Extracted timing of the final layout, one session for each mode and corner
+REPORTS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(BUILD)/report/final/$(mode)_$(corner)/slack.tsv))
+
+report: $(REPORTS)
+
+$(BUILD)/report/final/inputs.sha256: FORCE | $(BUILD)/final/npd_slow.spef
+	$(call stamp,$@,$(FLOW_COMMON) flow/report.tcl $(SDC_FUNC) $(SDC_SHIFT) $(BUILD)/final/npd.odb \
+	  $(BUILD)/final/npd_slow.spef $(BUILD)/final/npd_fast.spef)
+
+$(BUILD)/report/final/%/slack.tsv: $(BUILD)/report/final/inputs.sha256
+	$(call report,final,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(BUILD))
 
 # The layout with the kit's cell and macro layouts
 gds: $(BUILD)/final/npd.gds
@@ -130,16 +168,22 @@ $(BUILD)/final/npd.gds: $(BUILD)/final/gds.sha256
 # Hand-off views: abstract, timing models and parasitics by corner, netlist,
 # constraints, pin order and the GDS. Each corner is written in a session of
 # its own, so that no view takes another corner's delays.
-VIEWS := $(addprefix $(BUILD)/views/npd,.lef .v .sdc .pins _slow.lib _fast.lib _slow.spef _fast.spef)
+VIEWS := $(addprefix $(BUILD)/views/npd,.lef .v .pins _slow.lib _fast.lib _slow.spef _fast.spef)
 
-views: $(VIEWS) $(BUILD)/views/npd.gds
+views: $(VIEWS) $(BUILD)/views/npd.sdc $(BUILD)/views/npd.gds
 
-$(BUILD)/views/inputs.sha256: FORCE | $(BUILD)/final/npd.odb
-	$(call stamp,$@,$(FLOW_COMMON) flow/views.tcl $(SDC_FUNC) $(BUILD)/final/npd.odb)
+$(BUILD)/views/inputs.sha256: FORCE | $(BUILD)/final/npd_slow.spef
+	$(call stamp,$@,$(FLOW_COMMON) flow/views.tcl $(SDC_FUNC) $(BUILD)/final/npd.odb \
+	  $(BUILD)/final/npd_slow.spef $(BUILD)/final/npd_fast.spef)
 
 $(VIEWS) &: $(BUILD)/views/inputs.sha256
 	$(call views,slow,$(BUILD))
 	$(call views,fast,$(BUILD))
+
+# Boundary constraints with plain port delays from the clock pins
+$(BUILD)/views/npd.sdc: $(SDC_FUNC) scripts/handoff_sdc.tcl $(REPORTS)
+	tclsh scripts/handoff_sdc.tcl $(SDC_FUNC) $(BUILD)/report/final/func_slow/clocks.tsv \
+	  $(BUILD)/report/final/func_fast/clocks.tsv $@
 
 $(BUILD)/views/npd.gds: $(BUILD)/final/npd.gds
 	cp $< $@

@@ -31,6 +31,15 @@ set tech_lef          $platform_lef_dir/sg13g2_tech.lef
 set cell_lef          $platform_lef_dir/sg13g2_stdcell.lef
 set sram_macros       {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
 
+# Cell timing from the platform's copy of the kit's Liberty, the one that
+# sign-off reads; the kit's own release has other tables. The SRAMs' views
+# come from the kit.
+set cell_lib_dir      $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+set corner_views {
+  slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
+  fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
+}
+
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
@@ -105,6 +114,23 @@ set timing_driven     1
 set dont_use          {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set wns_limit         -0.44
 
+# Spare cells, about 1% of the logic cells, in groups on a grid over the
+# logic band
+set spare_columns     8
+set spare_rows        5
+set spare_tie_low     sg13g2_tielo
+set spare_tie_high    sg13g2_tiehi
+set spare_mix {
+  sg13g2_inv_2     2
+  sg13g2_buf_2     2
+  sg13g2_nand2_2   2
+  sg13g2_nor2_2    2
+  sg13g2_and2_1    1
+  sg13g2_or2_1     1
+  sg13g2_mux2_1    1
+  sg13g2_dfrbpq_1  1
+}
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
@@ -151,10 +177,19 @@ set antenna_margin     30
 set fill_cells         {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # ----------------------------------------------------------------------------
+# Repair on the routed layout
+# ----------------------------------------------------------------------------
+# Margins over sign-off's own slack and limits, read on the same parasitics
+set eco_setup_margin   0.05
+set eco_hold_margin    0.03
+set eco_slew_margin    5
+set eco_cap_margin     5
+
+# ----------------------------------------------------------------------------
 # Final
 # ----------------------------------------------------------------------------
-# Nominal extraction rules of the kit's flow platform, and the share of their
-# capacitance at each corner, as sign-off takes it
+# Nominal extraction rules of the kit's flow platform, and their capacitance
+# at each corner as a share of nominal, as sign-off takes it
 set rcx_rules          $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 set corner_capacitance {slow 1.12 fast 0.88}
 set picture_width      800

@@ -6,6 +6,7 @@ set stage cts
 set previous place
 source flow/setup.tcl
 source flow/scan.tcl
+source flow/spares.tcl
 
 set block  [ord::get_db_block]
 set report $build_dir/$stage
@@ -122,9 +123,13 @@ foreach term $sram_pins {
 # ----------------------------------------------------------------------------
 # Register trees
 # ----------------------------------------------------------------------------
+set spare_flops [free_spare_flops]
+
 set start [clock seconds]
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
 puts "Cts: register trees in [expr {[clock seconds] - $start}] s"
+
+hang_spare_flops $spare_flops
 
 # ----------------------------------------------------------------------------
 # Macro branch
@@ -187,6 +192,7 @@ proc delay_branch {net port sinks targets} {
   set name  [$net getName]
   set miss  [branch_miss $sinks $targets]
   set count 0
+  set buffers {}
   while {$miss < -$delay_tolerance} {
     if {$count == $delay_limit} {
       error "Cts: $name still [format %.3f [expr {-$miss}]] ns early"
@@ -207,8 +213,13 @@ proc delay_branch {net port sinks targets} {
       set miss $before
       break
     }
-    set_dont_touch $buffer
+    lappend buffers $buffer
     incr count
+  }
+  # Kept from the repairs once the branch is done, since a kept buffer
+  # stops the next insertion on its net
+  foreach buffer $buffers {
+    set_dont_touch $buffer
   }
   return [list $count $miss]
 }

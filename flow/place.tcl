@@ -6,6 +6,7 @@ set stage place
 set previous pdn
 source flow/setup.tcl
 source flow/scan.tcl
+source flow/spares.tcl
 
 set block  [ord::get_db_block]
 set report $build_dir/$stage
@@ -43,6 +44,8 @@ if {$timing_driven} {
   global_placement -incremental -density $place_density
 }
 puts "Place: second placement in [expr {[clock seconds] - $start}] s"
+
+place_spares $report/spares.tsv
 
 # ----------------------------------------------------------------------------
 # Repair and legal placement

@@ -80,4 +80,5 @@ puts "Route: detailed routing in [expr {[clock seconds] - $start}] s"
 set antennas [check_antennas -report_file $report/antenna.rpt]
 puts "Route: $antennas antenna violations"
 
-write_db $report/$design.odb
+write_db  $report/$design.odb
+write_def $report/$design.def

@@ -8,19 +8,23 @@ set_thread_count $thread_count
 # ----------------------------------------------------------------------------
 # Corners
 # ----------------------------------------------------------------------------
-define_corners slow fast
+# Both corners, unless the script names one. A report at one corner runs in
+# a session of its own, since with several corners loaded a clock's latency
+# can take the slow corner's delays at the fast one too.
+if {![info exists corners]} {
+  set corners {slow fast}
+}
+define_corners {*}$corners
 
-set slow_libs [list $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
-set fast_libs [list $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
-foreach macro $sram_macros {
-  lappend slow_libs $kit_dir/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
-  lappend fast_libs $kit_dir/sg13g2_sram/lib/${macro}_fast_1p32V_m55C.lib
-}
-foreach lib $slow_libs {
-  read_liberty -corner slow $lib
-}
-foreach lib $fast_libs {
-  read_liberty -corner fast $lib
+foreach corner $corners {
+  lassign [dict get $corner_views $corner] cell_view sram_view
+  set ${corner}_libs [list $cell_lib_dir/$cell_view.lib]
+  foreach macro $sram_macros {
+    lappend ${corner}_libs $kit_dir/sg13g2_sram/lib/${macro}_$sram_view.lib
+  }
+  foreach lib [set ${corner}_libs] {
+    read_liberty -corner $corner $lib
+  }
 }
 
 # ----------------------------------------------------------------------------

@@ -15,15 +15,11 @@ file mkdir $report
 # ----------------------------------------------------------------------------
 # One corner alone, since with several loaded the fast model takes the slow
 # clock-to-output.
-set corner_names [dict create \
-  slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C} \
-  fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}]
-lassign [dict get $corner_names $corner] cell_corner sram_corner
-
+lassign [dict get $corner_views $corner] cell_view sram_view
 define_corners $corner
-read_liberty $kit_dir/sg13g2_stdcell/lib/$cell_corner.lib
+read_liberty $cell_lib_dir/$cell_view.lib
 foreach macro $sram_macros {
-  read_liberty $kit_dir/sg13g2_sram/lib/${macro}_$sram_corner.lib
+  read_liberty $kit_dir/sg13g2_sram/lib/${macro}_$sram_view.lib
 }
 read_db $build_dir/final/$design.odb
 set block [ord::get_db_block]
@@ -48,9 +44,8 @@ set_propagated_clock [all_clocks]
 # ----------------------------------------------------------------------------
 # Parasitics and timing model
 # ----------------------------------------------------------------------------
-# With the corner's rules that the final stage wrote
-extract_parasitics -ext_model_file $build_dir/final/rcx_$corner.rules
-write_spef $report/${design}_$corner.spef
+# The final stage's extraction at this corner, which is also the view
+file copy -force $build_dir/final/${design}_$corner.spef $report/${design}_$corner.spef
 read_spef $report/${design}_$corner.spef
 
 puts [format "Views: %s setup WNS %.3f ns, hold WNS %.3f ns" $corner \
@@ -68,10 +63,6 @@ if {$corner ne "slow"} {
 
 # Netlist without the fill cells
 write_verilog -remove_cells $fill_cells $report/$design.v
-
-# Constraints as the layout is timed, port drivers included
-read_sdc $sdc_func
-write_sdc -map_hpins $report/$design.sdc
 
 # Abstract
 # Every layer that the block uses is closed over the die, then the keep-out
