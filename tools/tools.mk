@@ -17,7 +17,11 @@ SRAM_LIBS := $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_1
              $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 LIBS      := $(SLOW_LIB) $(SRAM_LIBS)
 
-TOOL_FILES    := tools/tools.mk tools/synth.tcl tools/netlist.tcl
+TOOL_FILES    := tools/tools.mk tools/synth.tcl tools/netlist.tcl tools/hooks.tcl
+
+# Settings of the layout tool that OpenROAD's commands do not hold, sourced
+# by every layout session
+export NPD_HOOKS := tools/hooks.tcl
 TOOL_PROGRAMS := gatesyn laypnr poppy eqcheck openroad
 
 empty       :=
@@ -57,6 +61,16 @@ define report
 	  -threads $(NUM_THREADS) -exit flow/report.tcl > $(4)/report/$(1)/$(2)_$(3).log 2>&1 \
 	  || { tail -n 40 $(4)/report/$(1)/$(2)_$(3).log; exit 1; }
 	@grep -E '^(Report|\[ERROR)' $(4)/report/$(1)/$(2)_$(3).log || true
+endef
+
+# $(call liberty_ports,CORNER,BUILD): port timing of the final layout at one
+# corner in the open timer, in a session of its own, for the timing model check
+define liberty_ports
+	mkdir -p $(2)/libcheck
+	NPD_BUILD=$(2) NPD_CORNER=$(1) NPD_LIBCHECK_DIR=$(2)/libcheck openroad -no_init -no_splash \
+	  -threads $(NUM_THREADS) -exit flow/liberty_check.tcl > $(2)/libcheck/liberty_$(1).log 2>&1 \
+	  || { tail -n 20 $(2)/libcheck/liberty_$(1).log; exit 1; }
+	@grep -E '^(Liberty check|\[ERROR)' $(2)/libcheck/liberty_$(1).log || true
 endef
 
 # $(call extract,STAGE,BUILD): parasitics of a routed stage's DEF by corner.
