@@ -22,7 +22,8 @@ RTL       := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 
 export NPD_BUILD := $(BUILD)
 
-.PHONY: all tools synth floorplan pdn place cts route eco final report gds views check-floorplan \
+.PHONY: all tools synth floorplan pdn place cts route eco final report gds views release-views \
+        check-lef check-liberty clock-report check-floorplan \
         check-final equivalence early model bench test signoff signoff-timing picture sim \
         scan-shift xprop power-sources clean FORCE
 
@@ -188,6 +189,13 @@ $(BUILD)/views/npd.sdc: $(SDC_FUNC) scripts/handoff_sdc.tcl $(REPORTS)
 $(BUILD)/views/npd.gds: $(BUILD)/final/npd.gds
 	cp $< $@
 
+# The release's committed abstract and timing models, from the views just built
+RELEASE_VIEWS := views/npd.lef views/npd_slow.lib views/npd_fast.lib
+
+release-views: $(VIEWS)
+	mkdir -p views
+	cp $(BUILD)/views/npd.lef $(BUILD)/views/npd_slow.lib $(BUILD)/views/npd_fast.lib views/
+
 picture: place
 	$(call draw,flow/picture.tcl)
 
@@ -200,6 +208,32 @@ check-floorplan: place
 # Keep-out, layers, pins and chains of the routed layout
 check-final: final
 	python3 scripts/check_floorplan.py --def $(BUILD)/final/npd.def
+
+# The abstract against the final layout, then damaged copies of it
+check-lef: $(BUILD)/views/npd.lef $(BUILD)/final/npd.def
+	python3 scripts/check_lef.py --lef $(BUILD)/views/npd.lef --def $(BUILD)/final/npd.def
+	python3 scripts/check_lef.py --lef $(BUILD)/views/npd.lef --def $(BUILD)/final/npd.def --fault-test
+
+# Timing models against static timing of the final layout at both corners,
+# then damaged copies of the slow model
+LIBCHECK := $(BUILD)/libcheck
+
+$(LIBCHECK)/npd_%.ports: $(BUILD)/views/npd_%.lib flow/liberty_check.tcl
+	$(call liberty_ports,$*,$(BUILD))
+
+check-liberty: $(foreach corner,$(CORNERS),$(LIBCHECK)/npd_$(corner).ports)
+	@status=0; \
+	for corner in $(CORNERS); do \
+	  python3 scripts/check_liberty.py $(BUILD)/views/npd_$$corner.lib $(LIBCHECK)/npd_$$corner.ports \
+	    || status=1; \
+	done; \
+	python3 scripts/check_liberty.py --fault-test --fault-dir $(LIBCHECK)/fault \
+	  $(BUILD)/views/npd_slow.lib $(LIBCHECK)/npd_slow.ports || status=1; \
+	exit $$status
+
+# Insertion, skew and offsets of both clocks at both corners
+clock-report: report
+	python3 scripts/clock_tree.py $(BUILD)/report/final | tee $(BUILD)/report/final/clock_tree.txt
 
 # The placed netlist, scan chains stitched, against the RTL, in functional
 # mode and without the scan outputs

@@ -27,6 +27,11 @@ foreach corner $corners {
   }
 }
 
+# Settings of the layout tool outside OpenROAD's commands
+if {[info exists ::env(NPD_HOOKS)]} {
+  source $::env(NPD_HOOKS)
+}
+
 # ----------------------------------------------------------------------------
 # Database
 # ----------------------------------------------------------------------------

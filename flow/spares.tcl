@@ -134,7 +134,9 @@ proc free_spare_flops {} {
 
 # Each spare flop on the nearest leaf net of the clk_core tree, gated or
 # not, of the right polarity, that drives fewer pins than the cluster size,
-# so that no buffer exceeds the library's fanout limit
+# so that no buffer exceeds the library's fanout limit. A leaf takes one
+# spare flop at most, since a second long wire on it made its registers
+# 0.4 ns late.
 proc hang_spare_flops {terms} {
   global cts_cluster_size
   set block [ord::get_db_block]
@@ -191,7 +193,7 @@ proc hang_spare_flops {terms} {
     }
     lassign [dict get $leaves $best] net driver loads
     $term connect $net
-    dict set leaves $best [list $net $driver [incr loads]]
+    dict set leaves $best [list $net $driver $cts_cluster_size]
   }
   puts "Cts: [llength $terms] spare flops on leaf nets of the clk_core tree"
 }
