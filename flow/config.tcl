@@ -51,6 +51,7 @@ set aspect_ratio      1.5
 set die_width         2347.20
 set die_height        1564.92
 set keepout_share     0.25
+set keepout_margin    0.96
 set site              CoreSite
 set site_width        0.48
 set row_height        3.78

@@ -192,6 +192,8 @@ foreach name [array names sram] {
 # The kit has no tap or end-cap cells, so rows are only cut: around the
 # macros by the halo, and short of the keep-out. A row that only touches the
 # keep-out is cut too, since its rail would straddle the keep-out's edge.
+# Rows end a margin short of the keep-out, since the cells' wells and
+# implants reach 0.24 um past their outline.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 set row_limit [expr {[lindex $keepout_box 1] - [ord::microns_to_dbu $rail_width]}]
@@ -204,7 +206,8 @@ foreach row [$block getRows] {
   set origin   [$row getOrigin]
   set row_site [$row getSite]
   set orient   [$row getOrient]
-  set sites    [expr {([lindex $keepout_box 0] - [lindex $origin 0]) / [$row_site getWidth]}]
+  set sites    [expr {([lindex $keepout_box 0] - [ord::microns_to_dbu $keepout_margin]
+                       - [lindex $origin 0]) / [$row_site getWidth]}]
   odb::dbRow_destroy $row
   if {$sites > 0} {
     odb::dbRow_create $block $name $row_site {*}$origin $orient HORIZONTAL $sites [$row_site getWidth]
