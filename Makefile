@@ -23,7 +23,7 @@ RTL       := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 export NPD_BUILD := $(BUILD)
 
 .PHONY: all tools synth floorplan pdn place cts route eco final report gds views release-views \
-        check-lef check-liberty clock-report check-floorplan \
+        check-lef check-liberty clock-report density check-floorplan \
         check-final equivalence early model bench test signoff signoff-timing picture sim \
         scan-shift xprop power-sources clean FORCE
 
@@ -231,6 +231,15 @@ check-liberty: $(foreach corner,$(CORNERS),$(LIBCHECK)/npd_$(corner).ports)
 	  $(BUILD)/views/npd_slow.lib $(LIBCHECK)/npd_slow.ports || status=1; \
 	exit $$status
 
+# Layer densities of the final GDS against the kit's rules, for the
+# integration notes; the block carries no fill of its own. The keep-out is
+# the square of the frozen outline.
+KEEPOUT := 1954.08,1171.80,2347.20,1564.92
+
+density: $(BUILD)/final/npd.gds
+	$(PYTHON_EXE) scripts/density.py $< npd --keepout $(KEEPOUT) --window 800 \
+	  | tee $(BUILD)/final/density.txt
+
 # Insertion, skew and offsets of both clocks at both corners
 clock-report: report
 	python3 scripts/clock_tree.py $(BUILD)/report/final | tee $(BUILD)/report/final/clock_tree.txt
@@ -246,7 +255,7 @@ equivalence: place synth
 	$(call equivalence,$(BUILD)/equivalence,$(RTL))
 
 early: place
-	signoff run $(CONFIG) --early $(BUILD)/place/npd.def
+	signoff run $(CONFIG) -D build=$(BUILD) --early $(BUILD)/place/npd.def
 
 # Every scan chain of a stage's netlist shifted in shift mode, checked against
 # the chain list of placement. SCAN_STAGE=final once that stage exists.
@@ -315,17 +324,22 @@ test:
 	echo "test: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# The whole level from synthesis to GDS, the project's own checks of the
-# layout, scan, reset and latency targets, then the sign-off command. Every
-# step runs, and any failure fails the target.
-signoff: final gds
+# The whole level from synthesis to GDS and the hand-off views, the project's
+# own checks of the layout, scan, reset, latency and views, then the sign-off
+# command. Every step runs, and any failure fails the target.
+SIGNOFF_FLAGS ?=
+
+signoff: final gds views report
 	@status=0; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory check-final || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_STAGE=final || status=1; \
 	$(MAKE) --no-print-directory xprop || status=1; \
 	bash tb/run_lane_latency.sh || status=1; \
-	signoff run $(CONFIG) || status=1; \
+	$(MAKE) --no-print-directory check-lef || status=1; \
+	$(MAKE) --no-print-directory check-liberty || status=1; \
+	$(MAKE) --no-print-directory clock-report || status=1; \
+	signoff run $(CONFIG) -D build=$(BUILD) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
 # Feed points of the static drop, from the final layout's supply straps
@@ -335,7 +349,7 @@ power-sources: final
 
 # Timing, limits and clocks of the final layout alone, between layouts
 signoff-timing: final
-	signoff run $(CONFIG) --only slack,electrical,clocks --out $(BUILD)/signoff-timing
+	signoff run $(CONFIG) -D build=$(BUILD) --only slack,electrical,clocks --out $(BUILD)/signoff-timing
 
 clean:
 	rm -rf $(BUILD)

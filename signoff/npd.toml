@@ -11,10 +11,14 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
+# The level's build folder; another one is judged with -D build=FOLDER
+[vars]
+build = "build/npd"
+
 [files]
-synth = "build/npd/synth/npd.v"
-def   = "build/npd/final/npd.def"
-gds   = "build/npd/final/npd.gds"
+synth = "$build/synth/npd.v"
+def   = "$build/final/npd.def"
+gds   = "$build/final/npd.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -62,3 +66,80 @@ names  = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr
           "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]",
           "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[3]"]
 reason = "registers are word-aligned and no writable field lies above bit 20, so these address, data and strobe bits select nothing"
+
+# ----------------------------------------------------------------------------
+# Committed views
+# ----------------------------------------------------------------------------
+[[rebuilt]]
+committed = "views/npd.lef"
+built     = "$build/views/npd.lef"
+
+[[rebuilt]]
+committed = "views/npd_*.lib"
+built     = "$build/views/npd_*.lib"
+
+# ----------------------------------------------------------------------------
+# Planted faults of the project's own checks
+# ----------------------------------------------------------------------------
+# Each patch is planted in a copy of the project and its build. needs lists
+# the built files that a command reads, so that make finds the stages before
+# it up to date. The faults that rebuild layout stages run at a release.
+
+# Floorplan check: east column turned R90
+[[fault]]
+patch   = "tests/faults/east_column_r90.patch"
+build   = "make place"
+command = "make check-floorplan"
+says    = "turns its pins away from the core"
+needs   = ["$build/synth/npd.v",
+           "$build/floorplan/npd.odb", "$build/floorplan/npd.def", "$build/pdn/npd.odb",
+           "$build/place/npd.odb", "$build/place/npd.def"]
+release = true
+
+# Scan shift: transform clock gate without its test enable
+[[fault]]
+patch   = "tests/faults/transform_gate_test_enable.patch"
+build   = "make final"
+command = "make scan-shift SCAN_STAGE=final"
+says    = "flops do not hold their bit"
+release = true
+
+# Four-state reset run: report_valid without its reset
+[[fault]]
+patch   = "tests/faults/report_valid_reset.patch"
+command = "make xprop"
+says    = "XPROP report_valid is x"
+
+# Lane latency bench: lane clock gate closing with products in flight
+[[fault]]
+patch   = "tests/faults/lane_gate_closes_early.patch"
+command = "bash tb/run_lane_latency.sh"
+says    = "accumulator writes, expected"
+
+# Abstract check: obstructions left over the keep-out
+[[fault]]
+patch   = "tests/faults/abstract_keepout_closed.patch"
+command = "make check-lef"
+says    = "lies in the keep-out"
+needs   = ["$build/synth/npd.v",
+           "$build/floorplan/npd.odb", "$build/floorplan/npd.def", "$build/pdn/npd.odb",
+           "$build/place/npd.odb", "$build/place/npd.def", "$build/cts/npd.odb",
+           "$build/route/npd.odb", "$build/route/npd.def",
+           "$build/route/npd_slow.spef", "$build/route/npd_fast.spef", "$build/eco/npd.odb",
+           "$build/final/npd.odb", "$build/final/npd.def", "$build/final/npd.v",
+           "$build/final/npd_slow.spef", "$build/final/npd_fast.spef"]
+release = true
+
+# Timing model check: models written without the layout's parasitics
+[[fault]]
+patch   = "tests/faults/model_without_parasitics.patch"
+command = "make check-liberty"
+says    = "OVER at"
+needs   = ["$build/synth/npd.v",
+           "$build/floorplan/npd.odb", "$build/floorplan/npd.def", "$build/pdn/npd.odb",
+           "$build/place/npd.odb", "$build/place/npd.def", "$build/cts/npd.odb",
+           "$build/route/npd.odb", "$build/route/npd.def",
+           "$build/route/npd_slow.spef", "$build/route/npd_fast.spef", "$build/eco/npd.odb",
+           "$build/final/npd.odb", "$build/final/npd.def", "$build/final/npd.v",
+           "$build/final/npd_slow.spef", "$build/final/npd_fast.spef"]
+release = true
