@@ -31,7 +31,7 @@ Subcarrier slot                      16 cycles (8 at two lanes)
 Accumulation, 32 repetitions         98,304 cycles (49,152 at two lanes)
 Timing search, last beat to summary  50,000 cycles at most
 Slot latency, fifth beat to write    32 cycles at most (24 at two lanes)
-Standard cells                       46,806 at the first synthesis (plan 32,000)
+Standard cells                       46,806 planned, by unit (first estimate 32,000)
 SRAM macros                          8 (0.921 mm²)
 ===================================  =====================================
 
@@ -270,7 +270,8 @@ Of each macro, 384 of the 512 words are used.
 
 The wrappers ``npd_sram_sp`` and ``npd_sram_tp`` instantiate the macro as
 ``u_macro``, tie every BIST input to 0, A_DLY and B_DLY to 1 and BM to all ones,
-and register the read data in a flop on ``clk_core`` at the macro output. Read
+and register the read data in a flop on ``clk_core`` with no logic between the
+macro output and the flop. Read
 data requested at edge n is therefore usable in cycle n + 2. The slow-corner
 access time is 6.4 to 6.6 ns of the 8.70 ns period, so nothing else is placed in
 that cycle.
@@ -388,13 +389,38 @@ keep-out. A 3:2 rectangle of height H with a square keep-out of side H/4 has
 1.5 H² - H²/16 = 1.4375 H² of it, so H is about 1,645 um. The first estimate of
 the outline is about 2,460 by 1,640 um with a 410 um keep-out.
 
-The first synthesis gave 51,841 cells at two lanes and 46,806 at one, so
-``LANES`` is 1. Its standard cells take 0.692 mm² with scan flops, less than the
-estimate, because the constant twiddle products and adder trees map to many
-small gates. With the macros this is 1.613 mm², so the core less the keep-out
-needs 3.507 mm² and H = (3.507 mm² / 1.4375)^1/2 = 1,562 um. Rounded to whole
-rows and sites, the outline is 2,347.20 by 1,564.92 um with a keep-out of
-393.12 um and 46.11% starting utilization.
+The first synthesis gave 51,841 cells at two lanes and 46,938 at one, so
+``LANES`` is 1. The planned size is the bottom-up count of that netlist by
+unit, 46,806 cells, which replaces the first estimate of 32,000. The count by
+unit is given in the following table (synthesis at ``LANES`` = 1, commit
+4debcc4, before the scan flops are swapped in).
+
+==================  ======  =====  ===========
+Unit                Cells   Flops  Area (um²)
+==================  ======  =====  ===========
+Beam transform      18,460  1,043  224,718
+Timing search       12,604    786  149,880
+Lane                 4,751    296   56,561
+Combiner             4,636    824   76,622
+Corner turn          1,311    412   27,697
+Register file        1,277    291   22,795
+SRAM wrappers        1,156    240  (macros)
+Replay input         1,079    322   22,072
+Hopping generator      615    114   10,344
+Sequencer              511    123    9,755
+Report                 385     70    6,443
+Top level               21  n/a    n/a
+Total               46,806  n/a    n/a
+==================  ======  =====  ===========
+
+The first estimate took an adder bit and a flop as whole cells. The constant
+twiddle products and adder trees of the transform map instead to many small
+gates, so the cells are more and smaller than estimated: the standard cells
+take 0.692 mm² with scan flops, against the 0.87 mm² of the estimate. With the
+macros this is 1.613 mm², so the core less the keep-out needs 3.507 mm² and
+H = (3.507 mm² / 1.4375)^1/2 = 1,562 um. Rounded to whole rows and sites, the
+outline is 2,347.20 by 1,564.92 um with a keep-out of 393.12 um and 46.11%
+starting utilization.
 
 The RTL was frozen at commit f98684d. The outline is fixed from then on at
 2,347.20 by 1,564.92 um, a die area of 3.673 mm², and a later RTL change needs
@@ -421,21 +447,27 @@ East column, flush with the east edge below the keep-out  R270         u_bgbuf_p
 South strip, flush with the south edge from x = 200 um    MX           u_accbank_l0_h1, u_accbank_l0_h6, u_bgbuf_p0_l0
 ========================================================  ===========  ===============================================
 
-The north strip is 1,818 um long with 15 um gaps and ends about 230 um short of
-the keep-out. The east column is 848 um tall from y = 260 um and ends about
-120 um below the keep-out, with its pins facing west. The south strip ends near
+The north strip is 1,818 um long with 15 um gaps and ends 134 um short of the
+keep-out. The east column is 848 um tall from y = 260 um and ends 63 um below
+the keep-out, with its pins facing west. The south strip ends near
 x = 2,020 um. The floorplan check in CI holds the pin edge of every macro to face
 the core.
 
 7.4 Logic and pins
 ------------------
 
-The logic band between the strips follows the data. The replay register and
-combiner sit at the west edge, the transform west of center, and the corner turn,
-sequencer and lane accumulate stages in the center along the accumulator pin
-edges. The lane multiply stages sit east of center between the beam-group banks,
-the timing search to the east and the report register in the southeast. The
-register file is in the southwest. The pin edges and budgets are given in the
+The placer is timing-driven and places the units by their connections, with
+no region or guide. The logic band between the strips follows the data. The
+replay register and combiner sit at the west edge, and the transform fills the
+band west of center. The corner turn lies along the transform's east
+edge, which keeps the 384-bit beam bus short. At one lane a single lane serves
+both accumulator strips, so it sits mid-band east of center, between the
+beam-group banks of the north strip and the east column. The timing search
+sits east of center in the south half, below the lane and beside the south
+accumulator banks that it reads, and reaches into the southeast beside the
+report register. The register file, sequencer and hopping generator sit
+together in the southwest, where the sequencer's configuration comes from. The
+northeast of the band, below the north strip's east end, holds few cells. The pin edges and budgets are given in the
 following table.
 
 ==================  =======================================  ======================  ====================
@@ -472,6 +504,44 @@ macro clock pins are taken from the tree about 0.5 ns ahead of the registers,
 which gains read margin at the data flops and hold margin at the macro inputs.
 Hold into the SRAM inputs is worst at the slow corner, where the data hold time
 is 0.95 to 1.06 ns.
+
+The clock pins sit in the southwest corner, beside the register file. The
+``clk_core`` tree is balanced, so its insertion follows its farthest sinks and
+not the distance of each register. Pins in the middle of the south edge would
+shorten the farthest reach by about a quarter, but the south strip of macros
+occupies that edge from x = 200 to 2,020 um. The figures that decided against
+the move are in the integration notes, section 3.
+
+7.7 Spare cells
+---------------
+
+Spare cells take metal-only changes after tape-out. They are about 1% of the
+logic cells, which is 470 of the 46,806 planned. A group holds the cells that
+a small fix needs, as given in the following table, and has its own tie-low
+and tie-high cells.
+
+=================  =====  ==========================================
+Cell               Count  Use
+=================  =====  ==========================================
+sg13g2_inv_2       2      Inversion, small delay
+sg13g2_buf_2       2      Buffering, hold delay
+sg13g2_nand2_2     2      Two-input logic
+sg13g2_nor2_2      2      Two-input logic
+sg13g2_and2_1      1      Two-input logic
+sg13g2_or2_1       1      Two-input logic
+sg13g2_mux2_1      1      Select
+sg13g2_dfrbpq_1    1      Register with reset
+=================  =====  ==========================================
+
+At 12 cells a group this is 39 groups. They lie on a grid of 8 columns and 5
+rows over the logic band between the macro strips, with cells of about 268 by
+220 um, so that every point of the band has a group within about 250 um. The
+one grid point inside the keep-out holds no group, which leaves 39 groups and
+468 cells. The groups are created after global placement, every input is tied
+(reset inputs high, all others low), and every output stays open. The gates
+and tie cells are kept from repair. The flops stay free, because the tree
+builder stops at a kept flop; they are clocked from the nearest leaf of the
+``clk_core`` tree with a free load, so that they add no level to the tree.
 
 8 Verification
 ==============
