@@ -49,6 +49,7 @@ set_propagated_clock [all_clocks]
 # ----------------------------------------------------------------------------
 # The final stage's extraction at this corner, which is also the view
 file copy -force $build_dir/final/${design}_$corner.spef $report/${design}_$corner.spef
+file mtime $report/${design}_$corner.spef [clock seconds]
 read_spef $report/${design}_$corner.spef
 
 puts [format "Views: %s setup WNS %.3f ns, hold WNS %.3f ns" $corner \
