@@ -14,10 +14,19 @@ Run   Commit   LANES   Stage        WNS       TNS     Hold    Overflow  DRC    A
 03    4debcc4  1       placement    +0.472    0       n/a     n/a       n/a    691,500
 04    83b9535  1       final        +0.166    0       +0.088  0         0      747,467
 05    83b9535  1       sign-off     +0.592    0       +0.121  0         0      747,467
+06    83b9535  1       correlation  +0.591    0       +0.112  n/a       n/a    747,467
+07    0362d38  1       ECO          +0.431    0       +0.090  0         0      751,085
+08    0362d38  1       clock trees  n/a       n/a     n/a     n/a       n/a    751,085
+09    0362d38  1       placement    n/a       n/a     n/a     n/a       n/a    751,085
+10a   be7d27c  1       sign-off     +0.652    0       +0.097  0         0      753,805
+10    0362d38  1       sign-off     +0.432    0       +0.088  0         0      751,085
+11    0362d38  1       sign-off     +0.432    0       +0.088  0         0      751,085
 ====  =======  ======  ===========  ========  ======  ======  ========  =====  ===========
 
-Run 04 gives the flow's own extraction, run 05 the sign-off's. Hold is the
-worst over both corners.
+Run 04 gives the flow's own extraction, run 05 the sign-off's. Run 06 times
+run 05's layout in the flow with sign-off's Liberty and parasitics, and
+runs 07 to 09 are records of run 10's layout. Hold is the worst over both
+corners. Runs 11 and 12 were made from clean checkouts.
 
 Hold is judged from the clock tree on. The synthesis figures are by ideal
 clocks and fan-out wires.
