@@ -23,7 +23,8 @@ RTL       := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 export NPD_BUILD := $(BUILD)
 
 .PHONY: all tools synth floorplan pdn place cts route eco final report gds views release-views \
-        check-lef check-liberty clock-report density check-floorplan \
+        check-lef check-lef-faults check-liberty check-liberty-faults clock-report density \
+        check-floorplan \
         check-final equivalence early model bench test signoff signoff-timing picture sim \
         scan-shift xprop power-sources clean FORCE
 
@@ -209,13 +210,16 @@ check-floorplan: place
 check-final: final
 	python3 scripts/check_floorplan.py --def $(BUILD)/final/npd.def
 
-# The abstract against the final layout, then damaged copies of it
+# The abstract against the final layout, and damaged copies of it, which
+# must fail
 check-lef: $(BUILD)/views/npd.lef $(BUILD)/final/npd.def
 	python3 scripts/check_lef.py --lef $(BUILD)/views/npd.lef --def $(BUILD)/final/npd.def
+
+check-lef-faults: $(BUILD)/views/npd.lef $(BUILD)/final/npd.def
 	python3 scripts/check_lef.py --lef $(BUILD)/views/npd.lef --def $(BUILD)/final/npd.def --fault-test
 
 # Timing models against static timing of the final layout at both corners,
-# then damaged copies of the slow model
+# and damaged copies of the slow model, which must fail
 LIBCHECK := $(BUILD)/libcheck
 
 $(LIBCHECK)/npd_%.ports: $(BUILD)/views/npd_%.lib flow/liberty_check.tcl
@@ -227,9 +231,11 @@ check-liberty: $(foreach corner,$(CORNERS),$(LIBCHECK)/npd_$(corner).ports)
 	  python3 scripts/check_liberty.py $(BUILD)/views/npd_$$corner.lib $(LIBCHECK)/npd_$$corner.ports \
 	    || status=1; \
 	done; \
-	python3 scripts/check_liberty.py --fault-test --fault-dir $(LIBCHECK)/fault \
-	  $(BUILD)/views/npd_slow.lib $(LIBCHECK)/npd_slow.ports || status=1; \
 	exit $$status
+
+check-liberty-faults: $(LIBCHECK)/npd_slow.ports
+	python3 scripts/check_liberty.py --fault-test --fault-dir $(LIBCHECK)/fault \
+	  $(BUILD)/views/npd_slow.lib $(LIBCHECK)/npd_slow.ports
 
 # Layer densities of the final GDS against the kit's rules, for the
 # integration notes; the block carries no fill of its own. The keep-out is
@@ -337,7 +343,9 @@ signoff: final gds views report
 	$(MAKE) --no-print-directory xprop || status=1; \
 	bash tb/run_lane_latency.sh || status=1; \
 	$(MAKE) --no-print-directory check-lef || status=1; \
+	$(MAKE) --no-print-directory check-lef-faults || status=1; \
 	$(MAKE) --no-print-directory check-liberty || status=1; \
+	$(MAKE) --no-print-directory check-liberty-faults || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	signoff run $(CONFIG) -D build=$(BUILD) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status

@@ -47,14 +47,14 @@ and no antenna violation.
 The timing after each stage, by the flow's own extraction, is given in the
 following table (ns, TNS 0 throughout).
 
-=====================  ==========  =========  ==========  =========
-Stage                  Setup slow  Hold slow  Setup fast  Hold fast
-=====================  ==========  =========  ==========  =========
-Clock tree             0.382       0.277      2.581       0.095
-Global route           0.456       0.225      2.619       0.058
-Repair on global route 0.379       0.326      2.619       0.100
-Final                  0.166       0.270      2.646       0.088
-=====================  ==========  =========  ==========  =========
+======================  ==========  =========  ==========  =========
+Stage                   Setup slow  Hold slow  Setup fast  Hold fast
+======================  ==========  =========  ==========  =========
+Clock tree              0.382       0.277      2.581       0.095
+Global route            0.456       0.225      2.619       0.058
+Repair on global route  0.379       0.326      2.619       0.100
+Final                   0.166       0.270      2.646       0.088
+======================  ==========  =========  ==========  =========
 
 Standard cells take 747,467 um2 without fill (47.7% over the core less the
 keep-out), of which 4,512 flops and 4 clock gates. The layout is

@@ -62,9 +62,9 @@ Setup, fast           +2.778 ns     +2.778 ns
 Hold, fast            +0.070 ns     +0.090 ns
 Slew, capacitance,    0             0
 fanout violations
-Cells added           17 (sg13g2_buf_1, hold)
-Cells resized         0
-Nets routed again     33
+Cells added           none          17 buffers
+Cells resized         none          0
+Nets routed again     none          33
 Antenna violations    0             0
 ====================  ============  ============
 

@@ -1,6 +1,6 @@
-======================================
+=======================================
 Run 08: clock trees of the final layout
-======================================
+=======================================
 
 1 Measurement
 =============

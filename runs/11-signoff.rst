@@ -1,6 +1,6 @@
-===================================================
+====================================================
 Run 11: make signoff from a clean checkout, recorded
-===================================================
+====================================================
 
 1 Run
 =====
