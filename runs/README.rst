@@ -21,6 +21,8 @@ Run   Commit   LANES   Stage        WNS       TNS     Hold    Overflow  DRC    A
 10a   be7d27c  1       sign-off     +0.652    0       +0.097  0         0      753,805
 10    0362d38  1       sign-off     +0.432    0       +0.088  0         0      751,085
 11    0362d38  1       sign-off     +0.432    0       +0.088  0         0      751,085
+12a   d0e5a5b  1       release      +0.432    0       +0.088  0         0      751,085
+12    b862c5c  1       release      +0.432    0       +0.088  0         0      751,085
 ====  =======  ======  ===========  ========  ======  ======  ========  =====  ===========
 
 Run 04 gives the flow's own extraction, run 05 the sign-off's. Run 06 times
