@@ -64,7 +64,8 @@ foreach command {create_clock create_generated_clock set_clock_uncertainty set_c
   proc $command {args} "emit $command {*}\$args"
 }
 
-# The sign-off helper that names the reference pins is not needed here.
+# The sign-off command's SDC procedures, which name the reference pins, are
+# not needed here.
 rename source tcl_source
 proc source {path} {
   if {[file tail $path] ne "sdc.tcl"} {
