@@ -23,7 +23,7 @@ RTL       := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 export NPD_BUILD := $(BUILD)
 
 .PHONY: all tools synth floorplan pdn place cts route eco final report gds views release-views \
-        check-lef check-lef-faults check-liberty check-liberty-faults clock-report density \
+        check-lef check-lef-faults check-liberty check-liberty-faults clock-report density spare-list \
         check-floorplan \
         check-final equivalence early model bench test signoff signoff-timing picture sim \
         scan-shift xprop power-sources clean FORCE
@@ -236,6 +236,10 @@ check-liberty: $(foreach corner,$(CORNERS),$(LIBCHECK)/npd_$(corner).ports)
 check-liberty-faults: $(LIBCHECK)/npd_slow.ports
 	python3 scripts/check_liberty.py --fault-test --fault-dir $(LIBCHECK)/fault \
 	  $(BUILD)/views/npd_slow.lib $(LIBCHECK)/npd_slow.ports
+
+# Spare cell table of the integration notes, from the final layout
+spare-list: final
+	python3 scripts/spare_list.py $(BUILD)/final/spares.tsv doc/spares.rst
 
 # Layer densities of the final GDS against the kit's rules, for the
 # integration notes; the block carries no fill of its own. The keep-out is

@@ -14,23 +14,24 @@ each unit. The picture of run 10's final layout is below.
    :width: 700
 
 Each unit's extent in the final layout (``unit_map.py build/npd/final/npd.def``)
-is given in the following table, in um. The 90% box holds the 5th to the 95th
-percentile of the cells in x and in y, and the center is area-weighted.
+is given in the following table, in um. The box holds every cell of the unit,
+the 90% box the 5th to the 95th percentile of its cells in x and in y, and the
+center is area-weighted.
 
-=========================  ======  =================  =================  ===============
-Unit                       Cells   90% box x          90% box y          Center
-=========================  ======  =================  =================  ===============
-Replay input               1,040   13 to 108          520 to 1,140       64, 828
-Symbol combiner            4,464   130 to 357         478 to 1,246       245, 854
-Beam transform             17,951  368 to 926         524 to 1,246       627, 889
-Corner turn                1,289   801 to 1,041       493 to 1,034       922, 754
-Sequencer                  480     73 to 671          96 to 437          365, 334
-Hopping generator          612     318 to 623         255 to 391         493, 307
-Beam lane                  4,677   1,123 to 1,823     701 to 947         1,589, 808
-Timing search              12,169  1,135 to 2,048     263 to 830         1,569, 530
-Report port                361     1,937 to 2,194     164 to 350         2,047, 235
-Register file              1,246   28 to 163          40 to 338          98, 189
-=========================  ======  =================  =================  ===============
+=================  ======  ==============  ============  ==============  ============  ===========
+Unit               Cells   Box x           Box y         90% box x       90% box y     Center
+=================  ======  ==============  ============  ==============  ============  ===========
+Replay input       1,040   2 to 265        352 to 1,202  13 to 108       520 to 1,140  64, 828
+Symbol combiner    4,464   93 to 733       431 to 1,289  130 to 357      478 to 1,246  245, 854
+Beam transform     17,951  273 to 1,046    431 to 1,331  368 to 926      524 to 1,246  627, 889
+Corner turn        1,289   764 to 1,491    446 to 1,115  801 to 1,041    493 to 1,034  922, 754
+Sequencer          480     51 to 709       72 to 476     73 to 671       96 to 437     365, 334
+Hopping generator  612     262 to 662      238 to 420    318 to 623      255 to 391    493, 307
+Beam lane          4,677   922 to 1,899    450 to 1,036  1,123 to 1,823  701 to 947    1,589, 808
+Timing search      12,169  202 to 2,208    155 to 892    1,135 to 2,048  263 to 830    1,569, 530
+Report port        361     1,125 to 2,221  147 to 355    1,937 to 2,194  164 to 350    2,047, 235
+Register file      1,246   1 to 194        4 to 370      28 to 163       40 to 338     98, 189
+=================  ======  ==============  ============  ==============  ============  ===========
 
 2 Against the plan
 ==================
