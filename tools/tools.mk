@@ -63,6 +63,16 @@ define report
 	@grep -E '^(Report|\[ERROR)' $(4)/report/$(1)/$(2)_$(3).log || true
 endef
 
+# $(call change_paths,CORNER,BUILD): extracted slack of the paths that the
+# release 1.1 change made, at one corner, in a session of its own
+define change_paths
+	mkdir -p $(2)/report/final
+	NPD_BUILD=$(2) NPD_CORNER=$(1) laypnr -no_init -no_splash -threads $(NUM_THREADS) -exit \
+	  flow/change_paths.tcl > $(2)/report/final/change_$(1).log 2>&1 \
+	  || { tail -n 40 $(2)/report/final/change_$(1).log; exit 1; }
+	@grep -E '^(Change|\[ERROR)' $(2)/report/final/change_$(1).log || true
+endef
+
 # $(call liberty_ports,CORNER,BUILD): port timing of the final layout at one
 # corner in the open timer, in a session of its own, for the timing model check
 define liberty_ports
