@@ -13,9 +13,22 @@ $(shell if [ ! -d build ]; then if [ -L build ]; then mkdir -p "$$(readlink buil
 
 include tools/tools.mk
 
+# A copy made for release 1.1 holds release.mk, which sets RELEASE.
+-include release.mk
+RELEASE   ?= 1.0
+
+# PLACED is the build whose floorplan and placement the checks read.
 DESIGN    := npd
 BUILD     := build/$(DESIGN)
+ifeq ($(RELEASE),1.1)
+CONFIG    := signoff/$(DESIGN)-1.1.toml
+BASE      := build/base
+PLACED    := $(BASE)
+export NPD_BASE := $(BASE)
+else
 CONFIG    := signoff/$(DESIGN).toml
+PLACED    := $(BUILD)
+endif
 SDC_FUNC  := constraints/$(DESIGN)_func.sdc
 SDC_SHIFT := constraints/$(DESIGN)_shift.sdc
 RTL       := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -26,7 +39,8 @@ export NPD_BUILD := $(BUILD)
         check-lef check-lef-faults check-liberty check-liberty-faults clock-report density spare-list \
         check-floorplan \
         check-final equivalence early model bench test signoff signoff-timing picture sim \
-        scan-shift xprop power-sources clean FORCE
+        scan-shift xprop power-sources clean FORCE base-check scan-shift-final lane-latency masks \
+        masks-faults cases
 
 all: place
 
@@ -119,6 +133,18 @@ $(BUILD)/route/spef.sha256: FORCE | $(BUILD)/route/npd.def
 $(BUILD)/route/npd_slow.spef $(BUILD)/route/npd_fast.spef &: $(BUILD)/route/spef.sha256
 	$(call extract,route,$(BUILD))
 
+ifeq ($(RELEASE),1.1)
+# Release 1.1: spare cells connected on the release 1.0 final layout, which
+# the copy holds in $(BASE)
+eco: $(BUILD)/eco/npd.odb
+
+$(BUILD)/eco/inputs.sha256: FORCE
+	$(call stamp,$@,$(FLOW_COMMON) flow/change.tcl $(SDC_FUNC) $(BASE)/final/npd.odb)
+
+$(BUILD)/eco/npd.odb: $(BUILD)/eco/inputs.sha256
+	mkdir -p $(BUILD)/change
+	$(call layout,change,$(BUILD))
+else
 # Repair on the routed layout and its extracted parasitics
 eco: $(BUILD)/eco/npd.odb
 
@@ -128,6 +154,7 @@ $(BUILD)/eco/inputs.sha256: FORCE | $(BUILD)/route/npd_slow.spef
 
 $(BUILD)/eco/npd.odb: $(BUILD)/eco/inputs.sha256
 	$(call layout,eco,$(BUILD))
+endif
 
 final: $(BUILD)/final/npd.def $(BUILD)/final/npd.png
 
@@ -148,6 +175,13 @@ $(BUILD)/final/npd_slow.spef $(BUILD)/final/npd_fast.spef &: $(BUILD)/final/spef
 
 # Extracted timing of the final layout, one session for each mode and corner
 REPORTS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(BUILD)/report/final/$(mode)_$(corner)/slack.tsv))
+
+ifeq ($(RELEASE),1.1)
+REPORTS += $(foreach corner,$(CORNERS),$(BUILD)/report/final/change_$(corner)/slack.tsv)
+
+$(BUILD)/report/final/change_%/slack.tsv: $(BUILD)/report/final/inputs.sha256 flow/change_paths.tcl
+	$(call change_paths,$*,$(BUILD))
+endif
 
 report: $(REPORTS)
 
@@ -208,7 +242,8 @@ check-floorplan: place
 
 # Keep-out, layers, pins and chains of the routed layout
 check-final: final
-	python3 scripts/check_floorplan.py --def $(BUILD)/final/npd.def
+	python3 scripts/check_floorplan.py --def $(BUILD)/final/npd.def \
+	  --floorplan-def $(PLACED)/floorplan/npd.def --chains $(PLACED)/place/scan_chains.txt
 
 # The abstract against the final layout, and damaged copies of it, which
 # must fail
@@ -237,9 +272,11 @@ check-liberty-faults: $(LIBCHECK)/npd_slow.ports
 	python3 scripts/check_liberty.py --fault-test --fault-dir $(LIBCHECK)/fault \
 	  $(BUILD)/views/npd_slow.lib $(LIBCHECK)/npd_slow.ports
 
-# Spare cell table of the integration notes, from the final layout
-spare-list: final
-	python3 scripts/spare_list.py $(BUILD)/final/spares.tsv doc/spares.rst
+# Spare cell table of the integration notes: the release 1.0 spares with
+# their clock leaves, and the cells that release 1.1 uses
+spare-list: final eco-eco
+	python3 scripts/spare_list.py $(BUILD)/final/spares.tsv doc/spares.rst --netlist $(BUILD)/final/npd.v \
+	  --used $(ECO)/build/npd/eco/spares_used.tsv
 
 # Layer densities of the final GDS against the kit's rules, for the
 # integration notes; the block carries no fill of its own. The keep-out is
@@ -250,17 +287,33 @@ density: $(BUILD)/final/npd.gds
 	$(PYTHON_EXE) scripts/density.py $< npd --keepout $(KEEPOUT) --window 800 \
 	  | tee $(BUILD)/final/density.txt
 
+ifeq ($(RELEASE),1.1)
+# GDS layers that differ from release 1.0, the masks to be made again, and
+# damaged copies of a GDS, which must fail
+masks: $(BUILD)/final/npd.gds
+	$(PYTHON_EXE) scripts/mask_diff.py $(BASE)/final/npd.gds $< --top $(DESIGN) --out $(BUILD)/final/masks.rst
+
+masks-faults: $(BUILD)/final/npd.gds
+	$(PYTHON_EXE) scripts/mask_diff.py --fault-test $< --top $(DESIGN) --fault-dir $(BUILD)/mask_faults
+endif
+
 # Insertion, skew and offsets of both clocks at both corners
 clock-report: report
 	python3 scripts/clock_tree.py $(BUILD)/report/final | tee $(BUILD)/report/final/clock_tree.txt
 
-# The placed netlist, scan chains stitched, against the RTL, in functional
-# mode and without the scan outputs
-equivalence: place synth
+# The placed netlist (release 1.1: the final one), scan chains stitched,
+# against the RTL, in functional mode and without the scan outputs
+ifeq ($(RELEASE),1.1)
+EQUIV_STAGE := final
+else
+EQUIV_STAGE := place
+endif
+
+equivalence: $(EQUIV_STAGE) synth
 	rm -rf $(BUILD)/equivalence
 	mkdir -p $(BUILD)/equivalence/in
-	$(call write_netlist,$(BUILD)/place/npd.odb,$(BUILD)/equivalence/in/place.v)
-	python3 scripts/remove_ports.py scan_out $(BUILD)/equivalence/in/place.v $(BUILD)/equivalence/in/net.v
+	$(call write_netlist,$(BUILD)/$(EQUIV_STAGE)/npd.odb,$(BUILD)/equivalence/in/layout.v)
+	python3 scripts/remove_ports.py scan_out $(BUILD)/equivalence/in/layout.v $(BUILD)/equivalence/in/net.v
 	cp -r $(BUILD)/synth/stages $(BUILD)/equivalence/in/stages
 	$(call equivalence,$(BUILD)/equivalence,$(RTL))
 
@@ -276,7 +329,7 @@ scan-shift: $(SCAN_STAGE)
 	mkdir -p $(VERIF)/scan
 	$(call write_netlist,$(BUILD)/$(SCAN_STAGE)/npd.odb,$(VERIF)/scan/npd.v)
 	python3 scripts/scan_shift.py --netlist $(VERIF)/scan/npd.v \
-	  --chains $(BUILD)/place/scan_chains.txt --build $(VERIF)/scan
+	  --chains $(PLACED)/place/scan_chains.txt --build $(VERIF)/scan
 
 model:
 	python3 -m pytest -q -p no:cacheprovider model/test_model.py
@@ -318,6 +371,7 @@ xprop:
 # Every step runs and is timed, but for those after a failed layout stage.
 FLOW_STEPS  := synth floorplan pdn place
 FLOW_CHECKS := check-floorplan equivalence early
+ECO_STEPS   := base-check eco-model eco-bench eco-equivalence
 
 test:
 	@passed=0; failed=0; broken=""; \
@@ -331,6 +385,7 @@ test:
 	run bench || true; \
 	for step in $(FLOW_STEPS); do run $$step || broken=$${broken:-$$step}; done; \
 	for step in $(FLOW_CHECKS); do run $$step || true; done; \
+	for step in $(ECO_STEPS); do run $$step || true; done; \
 	echo "test: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
@@ -339,20 +394,27 @@ test:
 # command. Every step runs, and any failure fails the target.
 SIGNOFF_FLAGS ?=
 
+ifeq ($(RELEASE),1.1)
+OWN_CHECKS := check-final scan-shift-final xprop lane-latency check-lef check-lef-faults \
+              check-liberty check-liberty-faults clock-report masks masks-faults
+else
+OWN_CHECKS := check-floorplan check-final scan-shift-final xprop lane-latency check-lef \
+              check-lef-faults check-liberty check-liberty-faults clock-report
+endif
+
 signoff: final gds views report
 	@status=0; \
-	$(MAKE) --no-print-directory check-floorplan || status=1; \
-	$(MAKE) --no-print-directory check-final || status=1; \
-	$(MAKE) --no-print-directory scan-shift SCAN_STAGE=final || status=1; \
-	$(MAKE) --no-print-directory xprop || status=1; \
-	bash tb/run_lane_latency.sh || status=1; \
-	$(MAKE) --no-print-directory check-lef || status=1; \
-	$(MAKE) --no-print-directory check-lef-faults || status=1; \
-	$(MAKE) --no-print-directory check-liberty || status=1; \
-	$(MAKE) --no-print-directory check-liberty-faults || status=1; \
-	$(MAKE) --no-print-directory clock-report || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
 	signoff run $(CONFIG) -D build=$(BUILD) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
+
+scan-shift-final:
+	$(MAKE) --no-print-directory scan-shift SCAN_STAGE=final
+
+lane-latency:
+	bash tb/run_lane_latency.sh
 
 # Feed points of the static drop, from the final layout's supply straps
 power-sources: final
@@ -362,6 +424,43 @@ power-sources: final
 # Timing, limits and clocks of the final layout alone, between layouts
 signoff-timing: final
 	signoff run $(CONFIG) -D build=$(BUILD) --only slack,electrical,clocks --out $(BUILD)/signoff-timing
+
+# ----------------------------------------------------------------------------
+# Release 1.1
+# ----------------------------------------------------------------------------
+# Release 1.0 stays as it is in this tree. The metal-only change of release
+# 1.1 is built in a copy, with the RTL and bench patches of eco/ applied and
+# the 1.0 final layout as its base; eco-TARGET makes TARGET there.
+ECO         := build/eco
+ECO_SOURCES := Makefile design.json rtl tb model tests constraints flow scripts tools signoff \
+               views doc runs eco
+ECO_PATCHES := $(wildcard eco/rtl.patch eco/bench.patch)
+
+ifeq ($(RELEASE),1.0)
+# The rebuilt base against the figures recorded from release 1.0
+base-check: final gds
+	cd $(BUILD) && sha256sum --check $(CURDIR)/eco/release-1.0.sha256
+
+$(ECO)/sources.sha256: FORCE
+	$(call stamp,$@,$(shell find $(ECO_SOURCES) -type f | sort))
+
+$(ECO)/release.mk: $(ECO)/sources.sha256
+	rsync -a --checksum --delete $(ECO_SOURCES) $(ECO)/
+	cd $(ECO) && for patch in $(ECO_PATCHES); do patch -p1 --quiet --no-backup-if-mismatch < $$patch || exit 1; done
+	cp eco/$(DESIGN)-1.1.toml $(ECO)/signoff/
+	if [ -f eco/signoff.csv ]; then cp eco/signoff.csv $(ECO)/runs/signoff.csv; fi
+	echo 'RELEASE := 1.1' > $@
+
+BASE_FILES := final/npd.odb final/npd.def final/npd.gds final/npd.v final/spares.tsv \
+              place/scan_chains.txt floorplan/npd.def
+
+$(addprefix $(ECO)/build/base/,$(BASE_FILES)) &: base-check | $(ECO)/release.mk
+	for file in $(BASE_FILES); do mkdir -p $(ECO)/build/base/$$(dirname $$file); \
+	  cp $(BUILD)/$$file $(ECO)/build/base/$$file || exit 1; done
+
+eco-%: $(ECO)/release.mk $(addprefix $(ECO)/build/base/,$(BASE_FILES))
+	$(MAKE) --no-print-directory -C $(ECO) $*
+endif
 
 clean:
 	rm -rf $(BUILD)
