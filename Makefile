@@ -40,7 +40,7 @@ export NPD_BUILD := $(BUILD)
         check-floorplan \
         check-final equivalence early model bench test signoff signoff-timing picture sim \
         scan-shift xprop power-sources clean FORCE base-check scan-shift-final lane-latency masks \
-        masks-faults cases
+        masks-faults cases release-views-1.1
 
 all: place
 
@@ -457,6 +457,11 @@ BASE_FILES := final/npd.odb final/npd.def final/npd.gds final/npd.v final/spares
 $(addprefix $(ECO)/build/base/,$(BASE_FILES)) &: base-check | $(ECO)/release.mk
 	for file in $(BASE_FILES); do mkdir -p $(ECO)/build/base/$$(dirname $$file); \
 	  cp $(BUILD)/$$file $(ECO)/build/base/$$file || exit 1; done
+
+# The release 1.1 timing models, committed beside release 1.0's views
+release-views-1.1: eco-views
+	mkdir -p views/1.1
+	cp $(ECO)/build/npd/views/npd_slow.lib $(ECO)/build/npd/views/npd_fast.lib views/1.1/
 
 eco-%: $(ECO)/release.mk $(addprefix $(ECO)/build/base/,$(BASE_FILES))
 	$(MAKE) --no-print-directory -C $(ECO) $*

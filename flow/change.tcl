@@ -182,17 +182,22 @@ join_pin u_report.report_data\[56\]\$_DFFE_PP0P_ D $report_d
 # ----------------------------------------------------------------------------
 # The ID read loads bit 0 as 0 and bit 1 as 1. Both bits of 0x4E504431 are
 # the opposite, so the other registers' terms pass unchanged. The inverted
-# ID read term of 1.0 runs on Metal4, so the change inverts the true one.
+# ID read term of 1.0 runs on Metal4, and the true one already drives 7
+# inputs of the fanout limit of 8, so the change takes it once and inverts
+# it twice.
 set not_id_read [new_net id_read_n]
+set id_read_new [new_net id_read]
 set id_d0       [new_net id_rdata_d0]
 set id_d1       [new_net id_rdata_d1]
 
 spare spare_0_0_inv_2_0     "ID read inverted" \
   A $id_read Y $not_id_read
+spare spare_0_0_inv_2_1     "ID read" \
+  A $not_id_read Y $id_read_new
 spare spare_0_0_and2_1_0    "ID bit 0 cleared" \
   A $rdata_d0 B $not_id_read X $id_d0
 spare spare_0_0_or2_1_0     "ID bit 1 set" \
-  A $rdata_d1 B $id_read X $id_d1
+  A $rdata_d1 B $id_read_new X $id_d1
 join_pin u_regs.s_axi_rdata\[0\]\$_DFFE_PP0P_ D $id_d0
 join_pin u_regs.s_axi_rdata\[1\]\$_DFFE_PP0P_ D $id_d1
 
