@@ -571,3 +571,138 @@ The workload run prints ``FIGURE slot_cycles N``, ``FIGURE lanes N`` and
 ``FIGURE search_cycles N``. The locked goals hold the slot cycles times the lanes
 to at most 16 and the search cycles to at most 50,000. The model's own unit tests
 are in ``model/test_model.py``.
+
+9 Release 1.1
+=============
+
+9.1 Change
+----------
+
+Release 1.1 is a metal-only change on release 1.0 (commit b862c5c). It keeps
+every base layer of 1.0, so the same cells stand in the same places with the
+same pins, outline and clock tree, and the new logic is built from the spare
+cells of section 7.7. Two functions change.
+
+* Bit 56 of the summary word, ``SAT``, is 1 when at least one accumulator add
+  of that window clipped, on either hop, in I or Q, for any beam and candidate.
+  Bits 55:42 stay zero. The detection words are unchanged, and their bit 56 is
+  still a candidate bit.
+* The ``ID`` register reads 0x4E504432 (1.0: 0x4E504431), so that software can
+  tell the metal revision. Nothing else in the register map changes.
+
+A clip is a cycle of the add stage (stage 5 of the lane) that carries a valid
+add, is not the accumulator's first write, and overflows the 16-bit I or Q
+sum. The adder runs on every lane clock, on empty cycles and first writes too,
+with stale bank data, so its overflow alone is not a clip.
+
+The frozen RTL and scripts of release 1.0 stay in the tree, so that make
+rebuilds the 1.0 layout unchanged. The RTL change is ``eco/rtl.patch`` and the
+bench change ``eco/bench.patch``. make applies both to a copy of the project
+(``make eco-TARGET``), which is signed off with ``eco/npd-1.1.toml``.
+
+9.2 Saturation flag
+-------------------
+
+``SAT`` takes two registers, because the next carrier can accumulate while the
+previous carrier's words wait at a stalled report port. Both are listed in
+the following table.
+
+=================  ===========================  =============================  ==========================  ==================
+Register           RTL                          Clock                          Loads                       Reset
+=================  ===========================  =============================  ==========================  ==================
+Collecting         ``g_lane[l].u_lane.sat``     ``clk_core``, ungated leaf     When ``valid4`` is high:    None
+                                                                               ``!first4 && (sat ||
+                                                                               overflow)``
+Holding            ``res_sat`` in ``npd``       ``clk_core``, ungated leaf     ``OR`` of the lanes'        None
+                                                                               flags when
+                                                                               ``search_start`` is high
+=================  ===========================  =============================  ==========================  ==================
+
+The collecting register is set by a clip and cleared by the lane's own first
+writes. First writes open every window, and they follow, in pipeline order,
+every add still in flight from an abandoned window. A clear at the window's
+start beat would come before those adds, and their clips would reach the next
+window. A clip needs at least 32 adds into one accumulator, so no clip of a
+window can come before its last first write. The register is on an ungated
+leaf. ``valid4`` is low whenever the lane's clock gate is shut, so the register
+holds then exactly as a register on the gated leaf would.
+
+The holding register copies the collecting register in the cycle after the
+sequencer launches the search. The launch waits until the lanes are idle, so
+every clip of the window has reached the collecting register, and until the
+previous summary word has been accepted (section 2.7). The report takes bit 56
+of the summary word from the holding register when it loads the word, and
+its output register holds the word through a stall.
+
+Neither register has a reset, since each is built from a spare flop whose reset
+pin is tied inactive. A core reset clears the lane's valid flags, so the
+collecting register holds until the next window. The first window after any
+reset starts with first writes, which clear it before its first possible clip,
+and its search start loads the holding register before its summary word. Every
+summary word after a reset therefore carries a defined ``SAT``. An abort or a
+framing error abandons the window in the same way: its adds still in flight may
+set the collecting register, and the first writes of the next window clear it.
+An abort during a search leaves the holding register loaded with the abandoned
+window's flag, and the next search start loads it again before any summary word
+leaves.
+
+9.3 Spare cells
+---------------
+
+The change uses 15 spare cells of 7 groups, listed in the following table with
+the nets they join. ``doc/spares.rst`` gives the clock leaf and clock gate of
+every spare flop, read from the 1.0 netlist, and the cells used and left.
+
+====================  ==================================================================
+Cell                  Function
+====================  ==================================================================
+spare_4_2_nand2_2_0   Overflow in I or Q, from the adder's two overflow terms
+spare_4_1_or2_1_0     Set by an overflow
+spare_4_1_and2_1_0    Cleared by a first write (``first4`` inverted)
+spare_4_1_mux2_1_0    Loaded when ``valid4`` is high
+spare_4_1_dfrbpq_1_0  Collecting register, ungated leaf ``clknet_leaf_245_clk_core``
+spare_1_0_buf_2_0     Search start, first repeater
+spare_3_0_buf_2_0     Search start, second repeater
+spare_4_0_mux2_1_0    Loaded at the search start
+spare_4_0_dfrbpq_1_0  Holding register, ungated leaf ``clknet_leaf_228_clk_core``
+spare_6_0_buf_2_0     Flag repeater towards the report
+spare_7_0_and2_1_0    Flag gated by the summary word's load term
+spare_7_0_or2_1_0     Report register bit 56 input
+spare_0_0_inv_2_0     ID read term inverted
+spare_0_0_and2_1_0    Read data bit 0 cleared on an ID read
+spare_0_0_or2_1_0     Read data bit 1 set on an ID read
+====================  ==================================================================
+
+The tapped nets of the 1.0 netlist were found by simulating it against the
+RTL's terms: the two adder nets that are low exactly when the I or Q add
+overflows, the summary word's load term in the report, and the ID read term in
+the register file. ``flow/change.tcl`` names each tapped net by its driving pin
+and checks the driver's cell, so that a base other than release 1.0 stops the
+stage. Both flops sit on ungated ``clk_core`` leaves, which section 9.2
+allows (finding E1); the flop on the lane's own gated leaf (``spare_5_2``) is
+about 380 um from the adder, against 300 um for ``spare_4_1``.
+
+9.4 Layout
+----------
+
+The touched nets lose their wires and are routed again on Metal2 and Metal3
+alone, which changes the Metal1, Via1, Metal2, Via2 and Metal3 masks. Via3 to
+TopMetal1 and every base layer stay as in release 1.0, and the sign-off's
+frozen check holds them. The clip path runs from the accumulator bank's read
+register through the adder's carry chain and four spare gates; its slack is
+measured at the first routing of the change (run 13).
+
+9.5 Freeze record
+-----------------
+
+The RTL was frozen at commit f98684d (section 7.1). The changes since then
+are listed in the following table.
+
+=========  =======================  ==========================================================
+Release    Change                   Reason
+=========  =======================  ==========================================================
+1.1        ``eco/rtl.patch``:       Saturation flag in the summary word and the ID revision,
+           ``npd``, ``npd_lane``,   requested as a metal-only change on release 1.0
+           ``npd_report``,
+           ``npd_regs``
+=========  =======================  ==========================================================
