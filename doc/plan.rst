@@ -649,7 +649,7 @@ leaves.
 9.3 Spare cells
 ---------------
 
-The change uses 15 spare cells of 7 groups, listed in the following table with
+The change uses 16 spare cells of 7 groups, listed in the following table with
 the nets they join. ``doc/spares.rst`` gives the clock leaf and clock gate of
 every spare flop, read from the 1.0 netlist, and the cells used and left.
 
@@ -669,6 +669,7 @@ spare_6_0_buf_2_0     Flag repeater towards the report
 spare_7_0_and2_1_0    Flag gated by the summary word's load term
 spare_7_0_or2_1_0     Report register bit 56 input
 spare_0_0_inv_2_0     ID read term inverted
+spare_0_0_inv_2_1     ID read term, inverted again, so that the 1.0 term keeps 8 loads
 spare_0_0_and2_1_0    Read data bit 0 cleared on an ID read
 spare_0_0_or2_1_0     Read data bit 1 set on an ID read
 ====================  ==================================================================
