@@ -234,6 +234,15 @@ def run(args):
         print("mask_diff: %d and %d cells outside the top cell were not compared" % (base.outside, changed.outside))
     if figures["empty placements"]:
         print("mask_diff: %d placements of cells without shapes differ" % figures["empty placements"])
+    if args.allow is not None:
+        allowed = set(name for name in args.allow.split(",") if name)
+        outside = [line[1] if line[1] != "unknown" else line[0] for line in lines
+                   if line[1].split(".")[0] not in allowed]
+        if outside:
+            print("mask_diff: %d layer%s outside %s differ%s: %s" % (
+                len(outside), "s" * (len(outside) != 1), ", ".join(sorted(allowed)),
+                "s" * (len(outside) == 1), ", ".join(outside)))
+            return 1
     return 0
 
 
@@ -335,6 +344,9 @@ def main():
     parser.add_argument("--kit", default=os.path.join(os.environ.get("PDK_ROOT", ""), "ihp-sg13g2",
                                                       "libs.tech", "klayout", "tech"),
                         help="the kit's KLayout technology folder")
+    parser.add_argument("--allow", metavar="LAYERS",
+                        help="comma-separated layer names (Metal1, Via1, ...) that may differ; "
+                             "any other that differs fails the run")
     parser.add_argument("--fault-test", action="store_true",
                         help="run the script on damaged copies of BASE.gds and check each outcome")
     parser.add_argument("--fault-dir", help="keep the damaged copies in this folder")
