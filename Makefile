@@ -288,10 +288,14 @@ density: $(BUILD)/final/npd.gds
 	  | tee $(BUILD)/final/density.txt
 
 ifeq ($(RELEASE),1.1)
-# GDS layers that differ from release 1.0, the masks to be made again, and
-# damaged copies of a GDS, which must fail
+# GDS layers that differ from release 1.0, the masks to be made again, of
+# which none may lie below Metal1; and damaged copies of a GDS, which must
+# fail
+METAL_LAYERS := Metal1,Via1,Metal2,Via2,Metal3,Via3,Metal4,Via4,Metal5,TopVia1,TopMetal1
+
 masks: $(BUILD)/final/npd.gds
-	$(PYTHON_EXE) scripts/mask_diff.py $(BASE)/final/npd.gds $< --top $(DESIGN) --out $(BUILD)/final/masks.rst
+	$(PYTHON_EXE) scripts/mask_diff.py $(BASE)/final/npd.gds $< --top $(DESIGN) --allow $(METAL_LAYERS) \
+	  --out $(BUILD)/final/masks.rst
 
 masks-faults: $(BUILD)/final/npd.gds
 	$(PYTHON_EXE) scripts/mask_diff.py --fault-test $< --top $(DESIGN) --fault-dir $(BUILD)/mask_faults

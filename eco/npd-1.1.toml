@@ -88,3 +88,69 @@ built     = "$build/views/npd.lef"
 [[rebuilt]]
 committed = "views/1.1/npd_*.lib"
 built     = "$build/views/npd_*.lib"
+
+# ----------------------------------------------------------------------------
+# Planted faults of the project's own checks
+# ----------------------------------------------------------------------------
+# Release 1.0's faults in its floorplan and its transform RTL change the base,
+# which release 1.1 takes as built, so they stand in signoff/npd.toml alone.
+# The release 1.0 base files are listed under needs, so that make finds the
+# change stage's input in the copy.
+
+# Four-state reset run: report_valid without its reset
+[[fault]]
+patch   = "tests/faults/report_valid_reset.patch"
+command = "make xprop"
+says    = "XPROP report_valid is x"
+
+# Lane latency bench: lane clock gate closing with products in flight
+[[fault]]
+patch   = "tests/faults/lane_gate_closes_early.patch"
+command = "make lane-latency"
+says    = "accumulator writes, expected"
+
+# Scan shift: the change takes a scan input for a data input
+[[fault]]
+patch   = "eco/faults/change_takes_scan_input.patch"
+build   = "make final"
+command = "make scan-shift-final"
+says    = "output matches no input"
+needs   = ["build/base/final/npd.odb", "build/base/final/npd.def", "build/base/final/npd.gds",
+           "build/base/final/npd.v", "build/base/final/spares.tsv",
+           "build/base/place/scan_chains.txt", "build/base/floorplan/npd.def"]
+release = true
+
+# Mask comparison: a spare gate mirrored in its row
+[[fault]]
+patch   = "eco/faults/spare_gate_mirrored.patch"
+build   = "make final gds"
+command = "make masks"
+says    = "outside"
+needs   = ["build/base/final/npd.odb", "build/base/final/npd.def", "build/base/final/npd.gds",
+           "build/base/final/npd.v", "build/base/final/spares.tsv",
+           "build/base/place/scan_chains.txt", "build/base/floorplan/npd.def"]
+release = true
+
+# Abstract check: obstructions left over the keep-out
+[[fault]]
+patch   = "tests/faults/abstract_keepout_closed.patch"
+command = "make check-lef"
+says    = "lies in the keep-out"
+needs   = ["build/base/final/npd.odb", "build/base/final/npd.def", "build/base/final/npd.gds",
+           "build/base/final/npd.v", "build/base/final/spares.tsv",
+           "build/base/place/scan_chains.txt", "build/base/floorplan/npd.def",
+           "$build/eco/npd.odb", "$build/final/npd.odb", "$build/final/npd.def", "$build/final/npd.v",
+           "$build/final/npd_slow.spef", "$build/final/npd_fast.spef"]
+release = true
+
+# Timing model check: models written without the layout's parasitics
+[[fault]]
+patch   = "tests/faults/model_without_parasitics.patch"
+command = "make check-liberty"
+says    = "OVER at"
+needs   = ["build/base/final/npd.odb", "build/base/final/npd.def", "build/base/final/npd.gds",
+           "build/base/final/npd.v", "build/base/final/spares.tsv",
+           "build/base/place/scan_chains.txt", "build/base/floorplan/npd.def",
+           "$build/eco/npd.odb", "$build/final/npd.odb", "$build/final/npd.def", "$build/final/npd.v",
+           "$build/final/npd_slow.spef", "$build/final/npd_fast.spef"]
+release = true
