@@ -40,7 +40,7 @@ export NPD_BUILD := $(BUILD)
         check-floorplan \
         check-final equivalence early model bench test signoff signoff-timing picture sim \
         scan-shift xprop power-sources clean FORCE base-check scan-shift-final lane-latency masks \
-        masks-faults cases release-views-1.1
+        masks-faults cases-check release-views-1.1
 
 all: place
 
@@ -375,7 +375,7 @@ xprop:
 # Every step runs and is timed, but for those after a failed layout stage.
 FLOW_STEPS  := synth floorplan pdn place
 FLOW_CHECKS := check-floorplan equivalence early
-ECO_STEPS   := base-check eco-model eco-bench eco-equivalence
+ECO_STEPS   := eco-model cases-check eco-bench base-check eco-equivalence
 
 test:
 	@passed=0; failed=0; broken=""; \
@@ -438,7 +438,7 @@ signoff-timing: final
 ECO         := build/eco
 ECO_SOURCES := Makefile design.json rtl tb model tests constraints flow scripts tools signoff \
                views doc runs eco
-ECO_PATCHES := $(wildcard eco/rtl.patch eco/bench.patch)
+ECO_PATCHES := eco/rtl.patch eco/bench.patch
 
 ifeq ($(RELEASE),1.0)
 # The rebuilt base against the figures recorded from release 1.0
@@ -451,6 +451,7 @@ $(ECO)/sources.sha256: FORCE
 $(ECO)/release.mk: $(ECO)/sources.sha256
 	rsync -a --checksum --delete $(ECO_SOURCES) $(ECO)/
 	cd $(ECO) && for patch in $(ECO_PATCHES); do patch -p1 --quiet --no-backup-if-mismatch < $$patch || exit 1; done
+	cd $(ECO) && python3 model/gen_cases.py > /dev/null
 	cp eco/$(DESIGN)-1.1.toml $(ECO)/signoff/
 	if [ -f eco/signoff.csv ]; then cp eco/signoff.csv $(ECO)/runs/signoff.csv; fi
 	echo 'RELEASE := 1.1' > $@
@@ -462,10 +463,19 @@ $(addprefix $(ECO)/build/base/,$(BASE_FILES)) &: base-check | $(ECO)/release.mk
 	for file in $(BASE_FILES); do mkdir -p $(ECO)/build/base/$$(dirname $$file); \
 	  cp $(BUILD)/$$file $(ECO)/build/base/$$file || exit 1; done
 
+# The release 1.1 cases against release 1.0's, which may differ in bit 56 of
+# a summary word alone, and damaged copies of a set, which must fail
+cases-check: $(ECO)/release.mk
+	python3 $(ECO)/model/compare_cases.py tests/cases $(ECO)/tests/cases
+	python3 $(ECO)/model/compare_cases.py tests/cases $(ECO)/tests/cases --fault-test accsat
+
 # The release 1.1 timing models, committed beside release 1.0's views
 release-views-1.1: eco-views
 	mkdir -p views/1.1
 	cp $(ECO)/build/npd/views/npd_slow.lib $(ECO)/build/npd/views/npd_fast.lib views/1.1/
+
+eco-model eco-bench: $(ECO)/release.mk
+	$(MAKE) --no-print-directory -C $(ECO) $(patsubst eco-%,%,$@)
 
 eco-%: $(ECO)/release.mk $(addprefix $(ECO)/build/base/,$(BASE_FILES))
 	$(MAKE) --no-print-directory -C $(ECO) $*
