@@ -5,11 +5,12 @@ npd NPRACH beamspace detector: review
 1 Findings
 ==========
 
-The findings of two reviews of the plan are kept here. Each comes with the
-case that fails, and the plan and the specification were fixed as stated. A finding is
-covered by a testbench run (``+test=NAME``), a unit test of the reference model
-(``model/test_model.py``) or a step of the flow. The findings are listed in the
-following table.
+The findings of three reviews of the plan are kept here. R and S come from
+the two reviews of release 1.0, and E from the review of the release 1.1
+change. Each comes with the case that fails, and the plan and the
+specification were fixed as stated. A finding is covered by a testbench run
+(``+test=NAME``), a unit test of the reference model (``model/test_model.py``)
+or a step of the flow. The findings are listed in the following table.
 
 +------+----------------------------------------------+----------+----------------------------------------------+------------------------------------------+
 | ID   | Failing case                                 | Severity | Fix, or reason for none                      | Covered by                               |
@@ -73,4 +74,23 @@ following table.
 |      | ``clk_cfg`` pins is not budgeted, yet every  |          | the inter-clock uncertainty in the SDC. The  | clocks                                   |
 |      | path between the two clocks is timed as      |          | integration notes state it as a chip-level   |                                          |
 |      | synchronous without synchronizers.           |          | requirement.                                 |                                          |
++------+----------------------------------------------+----------+----------------------------------------------+------------------------------------------+
+| E1   | Spare flops hang on the nearest ``clk_core`` | high     | ``doc/spares.rst`` gives every spare flop's  | sign-off gate-level bench on the 1.1     |
+|      | leaf, gated or not. A collecting register on |          | leaf and gate from the 1.0 netlist. Both SAT | final netlist (``+test=clipping``,       |
+|      | the lane's gated leaf misses a clear at the  |          | registers use flops on ungated leaves, and   | ``+test=abandon``), runs 14 and 15; the  |
+|      | window's start, so after one clipping        |          | the 1.1 RTL gives them that clock and no     | spare table                              |
+|      | carrier every summary reads SAT = 1. A       |          | reset. The collecting register loads only    |                                          |
+|      | holding register on the search's gated leaf  |          | when ``valid4`` is high, which needs the     |                                          |
+|      | has no edge while the search start is high.  |          | lane's gate open.                            |                                          |
++------+----------------------------------------------+----------+----------------------------------------------+------------------------------------------+
+| E2   | Adds of an abandoned window are still in the | medium   | The collecting register is cleared by the    | ``+test=abandon`` (early start beat and  |
+|      | pipeline up to 27 cycles after the fifth     |          | lane's own first writes, which follow every  | abort, next start within 27 cycles)      |
+|      | beat. A clear at the next window's start     |          | old add in pipeline order.                   |                                          |
+|      | comes first, and the old clip sets the new   |          |                                              |                                          |
+|      | window's SAT.                                |          |                                              |                                          |
++------+----------------------------------------------+----------+----------------------------------------------+------------------------------------------+
+| E3   | The adder runs on every lane clock with      | medium   | A clip is a cycle with a valid add that is   | ``+test=clipping`` (a clipping window    |
+|      | stale bank data. A first write after a bank  |          | not a first write and overflows in I or Q.   | followed by a clean one at 1, 2, 8 and   |
+|      | word of +32,767 makes the unqualified        |          |                                              | 32 repetitions),                         |
+|      | overflow fire in a window with no clip.      |          |                                              | ``test_first_write_ignores_stale_banks`` |
 +------+----------------------------------------------+----------+----------------------------------------------+------------------------------------------+

@@ -123,7 +123,7 @@ Bits    Detection word                              Summary word
 63      0                                           1
 62:60   carrier                                     carrier
 59:54   candidate (start subcarrier 0 to 47)        59:57 detection count (0 to 4),
-                                                    56:42 zero
+                                                    56 SAT, 55:42 zero
 53:50   beam (0 to 15)
 49:44   timing bin k (0 to 63)
 43:36   zero
@@ -132,6 +132,17 @@ Bits    Detection word                              Summary word
 
 Timing bin k means a delay of k/64 of the symbol (k x 4.17 us), modulo one
 symbol. The noise mean is the noise sum divided by 768.
+
+``SAT`` is 1 when at least one accumulator add of the window clipped, and 0
+otherwise. An add clips when the exact sum of the stored value and the product
+lies outside the 16-bit range (-32768 to 32767) in I or in Q, on either hop
+distance and for any beam and candidate. The first write of an accumulator
+stores the product and never clips, whatever the bank held before. A product
+lies between -1024 and 1023, so only an accumulator of hop distance 1 in a
+window of 17 or more repetitions can clip. Adds of an abandoned window never
+reach the ``SAT`` of a later window, and a summary word that waits at a stalled
+port keeps its own ``SAT`` while the next window accumulates. The first summary
+word after a core reset carries a defined ``SAT``.
 
 3.2 Handshake
 -------------
@@ -156,7 +167,7 @@ is ignored. The registers are listed in the following table.
 =================  ===============  ======  ===========================================================  ====================
 Offset             Name             Access  Bits                                                         Reset
 =================  ===============  ======  ===========================================================  ====================
-0x000              ID               RO      31:0 = 0x4E504431                                            0x4E504431
+0x000              ID               RO      31:0 = 0x4E504432                                            0x4E504432
 0x004              CTRL             RW      0 ENABLE                                                     0
 0x008              CMD              WO      0 ABORT (a write of 1 issues the command), reads 0           0
 0x00C              STATUS           mixed   0 FRAME_ERR (W1C), 1 CORE_RESET (W1C), 2 BUSY (RO),          0
@@ -242,6 +253,9 @@ Abort while a window accumulates                          The window is abandone
 Abort while a search runs or words wait                   The search finishes and its words are sent normally.
 Abort at the edge that accepts ``replay_sop``             The order is free, so the new window may be kept or abandoned. A
                                                           testbench accepts either outcome.
+Clip of an abandoned window's add after the next start    The clip counts for no window, so the next window's ``SAT``
+                                                          depends on its own adds alone.
+Clip while a summary word waits at the port               The waiting word keeps the ``SAT`` of its own window.
 Report words of one window                                Detection words in list order (strongest first, ties to the
                                                           lower candidate), then the summary word. Windows report in
                                                           replay order.
@@ -253,3 +267,20 @@ Beam-group bank read and write                            Never in the same cycl
 Accumulator read and write of one address                 Never while the write is in flight, because a candidate occupies
                                                           one subcarrier per group.
 ========================================================  ================================================================
+
+7 Changes in release 1.1
+========================
+
+Release 1.1 is a metal-only revision of release 1.0. Its ports, pin order,
+timing budgets and register layout are those of release 1.0, and the two
+differences at the ports are listed in the following table.
+
+====================  ============  ============================
+Item                  Release 1.0   Release 1.1
+====================  ============  ============================
+Summary word bit 56   0             ``SAT`` (section 3.1)
+``ID`` register       0x4E504431    0x4E504432
+====================  ============  ============================
+
+Detection words are unchanged, and their bit 56 is still part of the candidate.
+Software tells the two revisions apart by the ``ID`` register.

@@ -565,7 +565,18 @@ framing         Early ``replay_sop``, windows shorter and longer than programmed
 resets          Each reset alone in mid-traffic, both together at the minimum length
 axi             Register access, strobes, collisions and the ``CMD`` hold-off
 gaps            Gaps in ``replay_valid`` within slots, checked against the pacing rule
+clipping        Release 1.1: clipping windows of 17 and 32 repetitions, each followed by a
+                clean one at 1, 2, 8 and 32 repetitions, and windows that just clip and
+                just do not
+abandon         Release 1.1: a clipping window cut by an early start beat and by the abort
+                command, the next start within 27 cycles of the fifth beat, and
+                ``report_ready`` low across a clipping and a clean carrier in both orders
 ==============  ==========================================================================
+
+The last two runs belong to release 1.1 and stand in ``eco/bench.patch``, with
+the model's ``SAT`` and the cases that ``model/gen_cases.py`` adds for them.
+In release 1.1 every run checks bit 56 of every summary word and the ``ID``
+value.
 
 The workload run prints ``FIGURE slot_cycles N``, ``FIGURE lanes N`` and
 ``FIGURE search_cycles N``. The locked goals hold the slot cycles times the lanes
