@@ -40,12 +40,12 @@ export NPD_BUILD := $(BUILD)
         check-floorplan \
         check-final equivalence early model bench test signoff signoff-timing picture sim \
         scan-shift xprop power-sources clean FORCE base-check scan-shift-final lane-latency masks \
-        masks-faults cases-check release-views-1.1
+        masks-faults cases-check release-views-1.1 change-map
 
 all: place
 
 tools:
-	@for program in $(TOOL_PROGRAMS) signoff python3 sha256sum; do \
+	@for program in $(TOOL_PROGRAMS) signoff python3 sha256sum rsync patch; do \
 	  command -v $$program > /dev/null || { echo "tools: $$program is not installed"; exit 1; }; \
 	done
 	@[ -d "$(KIT)" ] || { echo "tools: no IHP kit in $(KIT)"; exit 1; }
@@ -299,6 +299,11 @@ masks: $(BUILD)/final/npd.gds
 
 masks-faults: $(BUILD)/final/npd.gds
 	$(PYTHON_EXE) scripts/mask_diff.py --fault-test $< --top $(DESIGN) --fault-dir $(BUILD)/mask_faults
+
+# The wires and spare cells of the change, over the die
+change-map: final
+	$(PYTHON_EXE) scripts/change_map.py $(BUILD)/final/npd.def $(BUILD)/eco/nets.txt \
+	  $(BUILD)/eco/spares_used.tsv --png $(BUILD)/final/change_map.png
 endif
 
 # Insertion, skew and offsets of both clocks at both corners
