@@ -40,7 +40,7 @@ export NPD_BUILD := $(BUILD)
         check-floorplan \
         check-final equivalence early model bench test signoff signoff-timing picture sim \
         scan-shift xprop power-sources clean FORCE base-check scan-shift-final lane-latency masks \
-        masks-faults cases-check release-views-1.1 change-map
+        masks-faults cases-check release-views-1.1 change-map signoff-1.0
 
 all: place
 
@@ -400,18 +400,24 @@ test:
 
 # The whole level from synthesis to GDS and the hand-off views, the project's
 # own checks of the layout, scan, reset, latency and views, then the sign-off
-# command. Every step runs, and any failure fails the target.
+# command. Every step runs, and any failure fails the target. In this tree
+# signoff-1.0 signs off release 1.0, and signoff the current release 1.1 in
+# its copy.
 SIGNOFF_FLAGS ?=
 
 ifeq ($(RELEASE),1.1)
-OWN_CHECKS := check-final scan-shift-final xprop lane-latency check-lef check-lef-faults \
-              check-liberty check-liberty-faults clock-report masks masks-faults
+SIGNOFF_TARGET := signoff
+OWN_CHECKS     := check-final scan-shift-final xprop lane-latency check-lef check-lef-faults \
+                  check-liberty check-liberty-faults clock-report masks masks-faults
 else
-OWN_CHECKS := check-floorplan check-final scan-shift-final xprop lane-latency check-lef \
-              check-lef-faults check-liberty check-liberty-faults clock-report
+SIGNOFF_TARGET := signoff-1.0
+OWN_CHECKS     := check-floorplan check-final scan-shift-final xprop lane-latency check-lef \
+                  check-lef-faults check-liberty check-liberty-faults clock-report
+
+signoff: eco-signoff
 endif
 
-signoff: final gds views report
+$(SIGNOFF_TARGET): final gds views report
 	@status=0; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
