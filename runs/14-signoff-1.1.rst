@@ -94,7 +94,45 @@ the flow's extracted report, which gave +0.308 ns for the path.
 =============
 
 Sign-off's DRC does not check density and does not look inside the SRAM
-macros. The mutant draw of this run put no mutant on the new lines; they
-were tried by hand instead, each killed by the 1.1 bench (design review,
-findings E1 to E3, and the plan's section 8). The surviving mutant 101 is
+macros. The mutant draw of this run put no mutant on the new lines, so they
+were mutated by hand in scratch copies of the 1.1 RTL and each copy was run
+through the twelve runs of the 1.1 bench in Verilator. Every one was caught,
+as the following table gives. The surviving mutant 101 of the draw is
 release 1.0's.
+
+=====================  ========================================  ==========================
+New line               Mutants                                   Caught by
+=====================  ========================================  ==========================
+Collecting register    ``!first4`` inverted, stuck at 1 and 0;   saturation, clipping,
+                       ``sat`` term and overflow stuck at 1      abandon (the stuck-at-1
+                       and 0; ``||`` and ``&&`` swapped          ones by 11 runs)
+Load on ``valid4``     stuck at 0, inverted                      saturation, clipping,
+                                                                 abandon
+Load on ``valid4``     stuck at 1                                clipping (near-limit
+                                                                 window)
+I or Q overflow        ``||`` as ``&&``, I term stuck at 0       saturation, clipping,
+                                                                 abandon
+I or Q overflow        Q term stuck at 0                         clipping
+Overflow compare       ``!=`` as ``==``, sign extension lost     11 runs
+Overflow compare       bit 14 for bit 15                         clipping
+Overflow compare       bit 16 for bit 15                         saturation, clipping,
+                                                                 abandon
+Holding register load  ``search_start`` stuck at 1, inverted     abandon (the stall)
+Holding register load  ``search_start`` stuck at 0               saturation, clipping,
+                                                                 abandon
+Holding register copy  inverted, stuck at 1                      11 runs
+Holding register copy  stuck at 0                                saturation, clipping,
+                                                                 abandon
+Summary bit 56         stuck at 0, moved to bit 55               saturation, clipping,
+                                                                 abandon
+Summary bit 56         stuck at 1, inverted                      11 runs
+ID constant            bit 0, 1 or 31 flipped                    resets, axi, clipping,
+                                                                 abandon
+=====================  ========================================  ==========================
+
+Three wrong designs of the flag were run as well. A clear at the window's
+start (finding E2) is caught by the abandon run alone, in both its early
+start and its abort case. The same clear with the unqualified overflow
+(finding E3) is caught by the clipping run at 1, 2 and 8 repetitions and by
+its near-limit window. A collecting register on the lane's gated clock
+passes every run, as the plan allows.
