@@ -400,9 +400,10 @@ test:
 
 # The whole level from synthesis to GDS and the hand-off views, the project's
 # own checks of the layout, scan, reset, latency and views, then the sign-off
-# command. Every step runs, and any failure fails the target. In this tree
-# signoff-1.0 signs off release 1.0, and signoff the current release 1.1 in
-# its copy.
+# command. Every step runs, and any failure fails the target. The synthesized
+# netlist is the equivalence check's reference, which release 1.1 does not
+# build on its way to the layout. In this tree signoff-1.0 signs off release
+# 1.0, and signoff the current release 1.1 in its copy.
 SIGNOFF_FLAGS ?=
 
 ifeq ($(RELEASE),1.1)
@@ -417,7 +418,7 @@ OWN_CHECKS     := check-floorplan check-final scan-shift-final xprop lane-latenc
 signoff: eco-signoff
 endif
 
-$(SIGNOFF_TARGET): final gds views report
+$(SIGNOFF_TARGET): synth final gds views report
 	@status=0; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
