@@ -25,6 +25,8 @@ Run   Commit   LANES   Stage        WNS       TNS     Hold    Overflow  DRC    A
 12    b862c5c  1       release      +0.432    0       +0.088  0         0      751,085
 13    b2cdc0f  1       change       +0.308    0       +0.090  0         0      751,085
 14    bb5f08c  1       sign-off     +0.294    0       +0.088  0         0      751,085
+15a   2870f5b  1       release      +0.294    0       +0.088  0         0      751,085
+15    3aa77f1  1       release      +0.294    0       +0.088  0         0      751,085
 ====  =======  ======  ===========  ========  ======  ======  ========  =====  ===========
 
 Run 04 gives the flow's own extraction, run 05 the sign-off's. Run 06 times
@@ -32,7 +34,8 @@ run 05's layout in the flow with sign-off's Liberty and parasitics, and
 runs 07 to 09 are records of run 10's layout. Hold is the worst over both
 corners. Runs 11 and 12 were made from clean checkouts. Runs 13 and 14 are
 release 1.1, the metal-only change on release 1.0; run 13 gives the flow's
-extraction of its first routings, run 14 the sign-off's.
+extraction of its first routings, run 14 the sign-off's. Run 15 is release
+1.1 from a clean checkout.
 
 Hold is judged from the clock tree on. The synthesis figures are by ideal
 clocks and fan-out wires.
