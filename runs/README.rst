@@ -27,6 +27,7 @@ Run   Commit   LANES   Stage        WNS       TNS     Hold    Overflow  DRC    A
 14    bb5f08c  1       sign-off     +0.294    0       +0.088  0         0      751,085
 15a   2870f5b  1       release      +0.294    0       +0.088  0         0      751,085
 15    3aa77f1  1       release      +0.294    0       +0.088  0         0      751,085
+16    3aa77f1  1       sign-off     +0.432    0       +0.088  0         0      751,085
 ====  =======  ======  ===========  ========  ======  ======  ========  =====  ===========
 
 Run 04 gives the flow's own extraction, run 05 the sign-off's. Run 06 times
@@ -35,7 +36,8 @@ runs 07 to 09 are records of run 10's layout. Hold is the worst over both
 corners. Runs 11 and 12 were made from clean checkouts. Runs 13 and 14 are
 release 1.1, the metal-only change on release 1.0; run 13 gives the flow's
 extraction of its first routings, run 14 the sign-off's. Run 15 is release
-1.1 from a clean checkout.
+1.1 from a clean checkout, and run 16 release 1.0 signed off from the same
+tree.
 
 Hold is judged from the clock tree on. The synthesis figures are by ideal
 clocks and fan-out wires.
