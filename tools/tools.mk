@@ -73,6 +73,15 @@ define change_paths
 	@grep -E '^(Change|\[ERROR)' $(2)/report/final/change_$(1).log || true
 endef
 
+# $(call path_classes,STAGE,BUILD): setup slack of every endpoint of a
+# stage at the slow corner, in a session of its own
+define path_classes
+	mkdir -p $(2)/classes
+	NPD_BUILD=$(2) NPD_STAGE=$(1) laypnr -no_init -no_splash -threads $(NUM_THREADS) -exit \
+	  flow/path_classes.tcl > $(2)/classes/$(1).log 2>&1 || { tail -n 20 $(2)/classes/$(1).log; exit 1; }
+	@grep -E '^(Classes|\[ERROR)' $(2)/classes/$(1).log || true
+endef
+
 # $(call liberty_ports,CORNER,BUILD): port timing of the final layout at one
 # corner in the open timer, in a session of its own, for the timing model check
 define liberty_ports
