@@ -13,24 +13,31 @@ $(shell if [ ! -d build ]; then if [ -L build ]; then mkdir -p "$$(readlink buil
 
 include tools/tools.mk
 
-# A copy made for release 1.1 holds release.mk, which sets RELEASE.
+# A copy made for release 1.1 or 2.0 holds release.mk, which sets RELEASE.
 -include release.mk
 RELEASE   ?= 1.0
 
 # PLACED is the build whose floorplan and placement the checks read.
 DESIGN    := npd
 BUILD     := build/$(DESIGN)
+SDC_FUNC  := constraints/$(DESIGN)_func.sdc
+SDC_SHIFT := constraints/$(DESIGN)_shift.sdc
 ifeq ($(RELEASE),1.1)
 CONFIG    := signoff/$(DESIGN)-1.1.toml
 BASE      := build/base
 PLACED    := $(BASE)
 export NPD_BASE := $(BASE)
+else ifeq ($(RELEASE),2.0)
+# The 125 MHz grade, a new layout of its own with the clock of 8.00 ns
+CONFIG    := signoff/$(DESIGN)_125.toml
+PLACED    := $(BUILD)
+SDC_FUNC  := constraints/$(DESIGN)_125_func.sdc
+export NPD_SDC_FUNC := $(SDC_FUNC)
+export NPD_GRADE    := 125
 else
 CONFIG    := signoff/$(DESIGN).toml
 PLACED    := $(BUILD)
 endif
-SDC_FUNC  := constraints/$(DESIGN)_func.sdc
-SDC_SHIFT := constraints/$(DESIGN)_shift.sdc
 RTL       := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 export NPD_BUILD := $(BUILD)
@@ -40,7 +47,8 @@ export NPD_BUILD := $(BUILD)
         check-floorplan \
         check-final equivalence early model bench test signoff signoff-timing picture sim \
         scan-shift xprop power-sources clean FORCE base-check scan-shift-final lane-latency masks \
-        masks-faults cases-check release-views-1.1 change-map signoff-1.0
+        masks-faults cases-check release-views-1.1 change-map signoff-1.0 signoff-1.1 \
+        equivalence-final release-views-2.0 path-classes
 
 all: place
 
@@ -306,6 +314,14 @@ change-map: final
 	  $(BUILD)/eco/spares_used.tsv --png $(BUILD)/final/change_map.png
 endif
 
+# Setup slack by path class (bank reads, transform, ports, clock gates and
+# others) of a stage: CLASS_STAGE=place on ideal clocks, final as extracted
+CLASS_STAGE ?= final
+
+path-classes: $(CLASS_STAGE)
+	$(call path_classes,$(CLASS_STAGE),$(BUILD))
+	python3 scripts/path_classes.py $(BUILD)/classes/$(CLASS_STAGE).txt | tee $(BUILD)/classes/$(CLASS_STAGE).rst
+
 # Insertion, skew and offsets of both clocks at both corners
 clock-report: report
 	python3 scripts/clock_tree.py $(BUILD)/report/final | tee $(BUILD)/report/final/clock_tree.txt
@@ -315,7 +331,7 @@ clock-report: report
 ifeq ($(RELEASE),1.1)
 EQUIV_STAGE := final
 else
-EQUIV_STAGE := place
+EQUIV_STAGE ?= place
 endif
 
 equivalence: $(EQUIV_STAGE) synth
@@ -325,6 +341,10 @@ equivalence: $(EQUIV_STAGE) synth
 	python3 scripts/remove_ports.py scan_out $(BUILD)/equivalence/in/layout.v $(BUILD)/equivalence/in/net.v
 	cp -r $(BUILD)/synth/stages $(BUILD)/equivalence/in/stages
 	$(call equivalence,$(BUILD)/equivalence,$(RTL))
+
+# The final netlist against the RTL, for a sign-off run
+equivalence-final:
+	$(MAKE) --no-print-directory equivalence EQUIV_STAGE=final
 
 early: place
 	signoff run $(CONFIG) -D build=$(BUILD) --early $(BUILD)/place/npd.def
@@ -381,6 +401,9 @@ xprop:
 FLOW_STEPS  := synth floorplan pdn place
 FLOW_CHECKS := check-floorplan equivalence early
 ECO_STEPS   := eco-model cases-check eco-bench base-check eco-equivalence
+GRADE_BENCH := grade-bench
+GRADE_FLOW  := grade-synth grade-floorplan grade-pdn grade-place
+GRADE_CHECKS := grade-check-floorplan grade-equivalence grade-early
 
 test:
 	@passed=0; failed=0; broken=""; \
@@ -395,6 +418,10 @@ test:
 	for step in $(FLOW_STEPS); do run $$step || broken=$${broken:-$$step}; done; \
 	for step in $(FLOW_CHECKS); do run $$step || true; done; \
 	for step in $(ECO_STEPS); do run $$step || true; done; \
+	broken=""; \
+	for step in $(GRADE_BENCH); do run $$step || true; done; \
+	for step in $(GRADE_FLOW); do run $$step || broken=$${broken:-$$step}; done; \
+	for step in $(GRADE_CHECKS); do run $$step || true; done; \
 	echo "test: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
@@ -403,19 +430,25 @@ test:
 # command. Every step runs, and any failure fails the target. The synthesized
 # netlist is the equivalence check's reference, which release 1.1 does not
 # build on its way to the layout. In this tree signoff-1.0 signs off release
-# 1.0, and signoff the current release 1.1 in its copy.
+# 1.0, signoff-1.1 release 1.1 in its copy, and signoff the current release
+# 2.0 in its own copy.
 SIGNOFF_FLAGS ?=
 
 ifeq ($(RELEASE),1.1)
 SIGNOFF_TARGET := signoff
 OWN_CHECKS     := check-final scan-shift-final xprop lane-latency check-lef check-lef-faults \
                   check-liberty check-liberty-faults clock-report masks masks-faults
+else ifeq ($(RELEASE),2.0)
+SIGNOFF_TARGET := signoff
+OWN_CHECKS     := check-floorplan check-final equivalence-final scan-shift-final xprop lane-latency \
+                  check-lef check-lef-faults check-liberty check-liberty-faults clock-report
 else
 SIGNOFF_TARGET := signoff-1.0
 OWN_CHECKS     := check-floorplan check-final scan-shift-final xprop lane-latency check-lef \
                   check-lef-faults check-liberty check-liberty-faults clock-report
 
-signoff: eco-signoff
+signoff: grade-signoff
+signoff-1.1: eco-signoff
 endif
 
 $(SIGNOFF_TARGET): synth final gds views report
@@ -491,6 +524,34 @@ eco-model eco-bench: $(ECO)/release.mk
 
 eco-%: $(ECO)/release.mk $(addprefix $(ECO)/build/base/,$(BASE_FILES))
 	$(MAKE) --no-print-directory -C $(ECO) $*
+
+# ----------------------------------------------------------------------------
+# Release 2.0, the 125 MHz grade
+# ----------------------------------------------------------------------------
+# Release 1.1's function closed at 8.00 ns in a layout of its own. It is built
+# in a copy with the patches of release 1.1 and then those of grade/ applied;
+# grade-TARGET makes TARGET there.
+GRADE         := build/grade
+GRADE_SOURCES := $(ECO_SOURCES) grade
+GRADE_PATCHES := $(ECO_PATCHES) $(wildcard grade/rtl.patch) grade/bench.patch
+
+$(GRADE)/sources.sha256: FORCE
+	$(call stamp,$@,$(shell find $(GRADE_SOURCES) -type f | sort))
+
+$(GRADE)/release.mk: $(GRADE)/sources.sha256
+	rsync -a --checksum --delete $(GRADE_SOURCES) $(GRADE)/
+	cd $(GRADE) && for patch in $(GRADE_PATCHES); do patch -p1 --quiet --no-backup-if-mismatch < $$patch || exit 1; done
+	cd $(GRADE) && python3 model/gen_cases.py > /dev/null
+	if [ -f grade/signoff.csv ]; then cp grade/signoff.csv $(GRADE)/runs/signoff.csv; fi
+	echo 'RELEASE := 2.0' > $@
+
+# The grade's committed abstract and timing models
+release-views-2.0: grade-views
+	mkdir -p views/2.0
+	cp $(addprefix $(GRADE)/build/npd/views/npd,.lef _slow.lib _fast.lib) views/2.0/
+
+grade-%: $(GRADE)/release.mk
+	$(MAKE) --no-print-directory -C $(GRADE) $*
 endif
 
 clean:

@@ -1,0 +1,66 @@
+#!/usr/bin/env python3
+# ============================================================================
+# path_classes.py
+# Setup slack of a layout by path class
+# ============================================================================
+import argparse
+import re
+import sys
+
+CLASSES = ["bank reads", "transform", "ports", "clock gates", "others"]
+LINE = re.compile(r"^(\S+) \([^)]*\)\s+(\S+) \([^)]*\)\s+(-?[0-9.]+)$")
+
+
+def path_class(start, end):
+    if end.endswith("/GATE") or "u_clock_gate" in end:
+        return "clock gates"
+    if "/" not in start or "/" not in end:
+        return "ports"
+    if re.search(r"u_macro/[AB]_DOUT", start):
+        return "bank reads"
+    if start.startswith("u_beam_transform.") or end.startswith("u_beam_transform."):
+        return "transform"
+    return "others"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("report", help="endpoint summary of one stage")
+    parser.add_argument("--margin", type=float, default=0.5, help="slack counted as near, ns")
+    args = parser.parse_args()
+
+    # Every line after the table's rule must parse
+    rows = {name: [] for name in CLASSES}
+    body = False
+    with open(args.report) as report:
+        for number, text in enumerate(report, 1):
+            text = text.rstrip("\n")
+            if text.startswith("-----"):
+                body = True
+                continue
+            if not body or not text.strip():
+                continue
+            match = LINE.match(text)
+            if not match:
+                sys.exit(f"path_classes: line {number} not understood: {text[:80]}")
+            start, end, slack = match.group(1), match.group(2), float(match.group(3))
+            if start.startswith("u_reset_sync"):
+                continue
+            rows[path_class(start, end)].append((slack, start, end))
+    if not any(rows.values()):
+        sys.exit("path_classes: no endpoint in the report")
+
+    print(f"{'class':<12} {'endpoints':>9} {'worst ns':>9} {'failing':>8} {'within ' + str(args.margin):>11}  worst path")
+    for name in CLASSES:
+        paths = sorted(rows[name])
+        if not paths:
+            print(f"{name:<12} {0:>9} {'n/a':>9} {0:>8} {0:>11}")
+            continue
+        failing = sum(1 for slack, _, _ in paths if slack < 0)
+        near = sum(1 for slack, _, _ in paths if slack < args.margin)
+        slack, start, end = paths[0]
+        print(f"{name:<12} {len(paths):>9} {slack:>+9.3f} {failing:>8} {near:>11}  {start} -> {end}")
+
+
+if __name__ == "__main__":
+    main()
