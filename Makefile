@@ -70,7 +70,7 @@ define stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
-FLOW_COMMON := flow/config.tcl flow/setup.tcl tools/tools.mk
+FLOW_COMMON := flow/config.tcl flow/config_125.tcl flow/setup.tcl tools/tools.mk
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -109,8 +109,8 @@ $(BUILD)/pdn/npd.odb: $(BUILD)/pdn/inputs.sha256
 place: $(BUILD)/place/npd.def
 
 $(BUILD)/place/inputs.sha256: FORCE | $(BUILD)/pdn/npd.odb
-	$(call stamp,$@,$(FLOW_COMMON) flow/scan.tcl flow/spares.tcl flow/place.tcl $(SDC_FUNC) $(SDC_SHIFT) \
-	  $(BUILD)/pdn/npd.odb)
+	$(call stamp,$@,$(FLOW_COMMON) flow/scan.tcl flow/spares.tcl flow/read_flops.tcl flow/place.tcl $(SDC_FUNC) \
+	  $(SDC_SHIFT) $(BUILD)/pdn/npd.odb)
 
 $(BUILD)/place/npd.odb $(BUILD)/place/npd.def &: $(BUILD)/place/inputs.sha256
 	$(call layout,place,$(BUILD))

@@ -115,6 +115,10 @@ set timing_driven     1
 set dont_use          {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set wns_limit         -0.44
 
+# Bank read registers stay where the placer puts them unless a gap from the
+# macro edge is given.
+set read_flop_gap     ""
+
 # Spare cells, about 1% of the logic cells, in groups on a grid over the
 # logic band
 set spare_columns     8
@@ -136,6 +140,7 @@ set spare_mix {
 # Clock tree
 # ----------------------------------------------------------------------------
 # Liberty's fanout limit of 8 binds the leaves of the tree too.
+set clock_fanout_limit 8
 set cts_cluster_size   8
 set cts_max_skew       0.15
 
@@ -194,3 +199,11 @@ set eco_cap_margin     5
 set rcx_rules          $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 set corner_capacitance {slow 1.12 fast 0.88}
 set picture_width      800
+
+# ----------------------------------------------------------------------------
+# Grade
+# ----------------------------------------------------------------------------
+# A grade's own settings follow those above and replace them.
+if {[info exists ::env(NPD_GRADE)]} {
+  source flow/config_$::env(NPD_GRADE).tcl
+}

@@ -37,6 +37,11 @@ puts "Place: first placement and chains in [expr {[clock seconds] - $start}] s"
 # ----------------------------------------------------------------------------
 # Placement with the chains
 # ----------------------------------------------------------------------------
+if {$read_flop_gap ne ""} {
+  source flow/read_flops.tcl
+  keep_read_nets
+}
+
 set start [clock seconds]
 if {$timing_driven} {
   global_placement -incremental -density $place_density -timing_driven
@@ -45,6 +50,9 @@ if {$timing_driven} {
 }
 puts "Place: second placement in [expr {[clock seconds] - $start}] s"
 
+if {$read_flop_gap ne ""} {
+  place_read_flops $read_flop_gap
+}
 place_spares $report/spares.tsv
 
 # ----------------------------------------------------------------------------

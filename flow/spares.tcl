@@ -133,12 +133,12 @@ proc free_spare_flops {} {
 }
 
 # Each spare flop on the nearest leaf net of the clk_core tree, gated or
-# not, of the right polarity, that drives fewer pins than the cluster size,
-# so that no buffer exceeds the library's fanout limit. A leaf takes one
+# not, of the right polarity, that drives fewer pins than the library's
+# fanout limit. A leaf takes one
 # spare flop at most, since a second long wire on it made its registers
 # 0.4 ns late.
 proc hang_spare_flops {terms} {
-  global cts_cluster_size
+  global clock_fanout_limit
   set block [ord::get_db_block]
   set level [list [list [[$block findBTerm clk_core] getNet] 0]]
   set leaves {}
@@ -178,7 +178,7 @@ proc hang_spare_flops {terms} {
     set best ""
     dict for {name leaf} $leaves {
       lassign $leaf net driver loads
-      if {$loads >= $cts_cluster_size} {
+      if {$loads >= $clock_fanout_limit} {
         continue
       }
       lassign [$driver getLocation] dx dy
@@ -193,7 +193,7 @@ proc hang_spare_flops {terms} {
     }
     lassign [dict get $leaves $best] net driver loads
     $term connect $net
-    dict set leaves $best [list $net $driver $cts_cluster_size]
+    dict set leaves $best [list $net $driver $clock_fanout_limit]
   }
   puts "Cts: [llength $terms] spare flops on leaf nets of the clk_core tree"
 }
