@@ -48,7 +48,7 @@ export NPD_BUILD := $(BUILD)
         check-final equivalence early model bench test signoff signoff-timing picture sim \
         scan-shift xprop power-sources clean FORCE base-check scan-shift-final lane-latency masks \
         masks-faults cases-check release-views-1.1 change-map signoff-1.0 signoff-1.1 \
-        equivalence-final release-views-2.0 path-classes
+        equivalence-final release-views-2.0 path-classes bank-reads compare-abstract
 
 all: place
 
@@ -258,6 +258,10 @@ check-final: final
 check-lef: $(BUILD)/views/npd.lef $(BUILD)/final/npd.def
 	python3 scripts/check_lef.py --lef $(BUILD)/views/npd.lef --def $(BUILD)/final/npd.def
 
+# A new layout's abstract against release 1.0's, which the top level placed
+compare-abstract: $(BUILD)/views/npd.lef
+	python3 scripts/compare_abstracts.py views/npd.lef $(BUILD)/views/npd.lef
+
 check-lef-faults: $(BUILD)/views/npd.lef $(BUILD)/final/npd.def
 	python3 scripts/check_lef.py --lef $(BUILD)/views/npd.lef --def $(BUILD)/final/npd.def --fault-test
 
@@ -321,6 +325,15 @@ CLASS_STAGE ?= final
 path-classes: $(CLASS_STAGE)
 	$(call path_classes,$(CLASS_STAGE),$(BUILD))
 	python3 scripts/path_classes.py $(BUILD)/classes/$(CLASS_STAGE).txt | tee $(BUILD)/classes/$(CLASS_STAGE).rst
+
+# Each macro data pin against its read register: one load, its distance, the
+# pin's load and the macro clock's lead over the register, at the slow corner
+bank-reads: report
+	python3 scripts/bank_reads.py --def $(BUILD)/final/npd.def --spef $(BUILD)/final/npd_slow.spef \
+	  --sinks $(BUILD)/report/final/func_slow/sinks.tsv --lib $(SLOW_LIB) \
+	  --lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
+	  $(foreach macro,$(SRAM_MACROS),--lef $(KIT)/sg13g2_sram/lef/$(macro).lef) \
+	  | tee $(BUILD)/final/bank_reads.txt
 
 # Insertion, skew and offsets of both clocks at both corners
 clock-report: report
@@ -441,7 +454,8 @@ OWN_CHECKS     := check-final scan-shift-final xprop lane-latency check-lef chec
 else ifeq ($(RELEASE),2.0)
 SIGNOFF_TARGET := signoff
 OWN_CHECKS     := check-floorplan check-final equivalence-final scan-shift-final xprop lane-latency \
-                  check-lef check-lef-faults check-liberty check-liberty-faults clock-report
+                  bank-reads check-lef check-lef-faults compare-abstract check-liberty check-liberty-faults \
+                  clock-report
 else
 SIGNOFF_TARGET := signoff-1.0
 OWN_CHECKS     := check-floorplan check-final scan-shift-final xprop lane-latency check-lef \
