@@ -48,7 +48,7 @@ export NPD_BUILD := $(BUILD)
         check-final equivalence early model bench test signoff signoff-timing picture sim \
         scan-shift xprop power-sources clean FORCE base-check scan-shift-final lane-latency masks \
         masks-faults cases-check release-views-1.1 change-map signoff-1.0 signoff-1.1 \
-        equivalence-final release-views-2.0 path-classes bank-reads compare-abstract
+        equivalence-final release-views-2.0 path-classes bank-reads compare-abstract drain
 
 all: place
 
@@ -414,7 +414,7 @@ xprop:
 FLOW_STEPS  := synth floorplan pdn place
 FLOW_CHECKS := check-floorplan equivalence early
 ECO_STEPS   := eco-model cases-check eco-bench base-check eco-equivalence
-GRADE_BENCH := grade-bench
+GRADE_BENCH := grade-bench grade-lane-latency grade-drain
 GRADE_FLOW  := grade-synth grade-floorplan grade-pdn grade-place
 GRADE_CHECKS := grade-check-floorplan grade-equivalence grade-early
 
@@ -453,7 +453,7 @@ OWN_CHECKS     := check-final scan-shift-final xprop lane-latency check-lef chec
                   check-liberty check-liberty-faults clock-report masks masks-faults
 else ifeq ($(RELEASE),2.0)
 SIGNOFF_TARGET := signoff
-OWN_CHECKS     := check-floorplan check-final equivalence-final scan-shift-final xprop lane-latency \
+OWN_CHECKS     := check-floorplan check-final equivalence-final scan-shift-final xprop lane-latency drain \
                   bank-reads check-lef check-lef-faults compare-abstract check-liberty check-liberty-faults \
                   clock-report
 else
@@ -478,6 +478,10 @@ scan-shift-final:
 
 lane-latency:
 	bash tb/run_lane_latency.sh
+
+# A window whose last slot alone clips, its last fifth beat late (release 2.0)
+drain:
+	bash tb/run_drain.sh
 
 # Feed points of the static drop, from the final layout's supply straps
 power-sources: final

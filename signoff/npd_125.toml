@@ -68,6 +68,15 @@ names  = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr
 reason = "registers are word-aligned and no writable field lies above bit 20, so these address, data and strobe bits select nothing"
 
 # ----------------------------------------------------------------------------
+# Benches
+# ----------------------------------------------------------------------------
+# A window whose last slot alone clips, with its last fifth beat late
+[[extra_bench]]
+top      = "npd_drain_tb"
+files    = ["tb/npd_drain_tb.sv"]
+plusargs = ["+gap=22"]
+
+# ----------------------------------------------------------------------------
 # Committed views
 # ----------------------------------------------------------------------------
 [[rebuilt]]
@@ -113,8 +122,14 @@ says    = "XPROP report_valid is x"
 # Lane latency bench: lane clock gate closing with products in flight
 [[fault]]
 patch   = "tests/faults/lane_gate_closes_early.patch"
-command = "bash tb/run_lane_latency.sh"
+command = "make lane-latency"
 says    = "accumulator writes, expected"
+
+# Drain bench: three stages added upstream of the lanes, drain wait left at 8
+[[fault]]
+patch   = "grade/faults/upstream_stages_wait_8.patch"
+command = "bash tb/run_drain.sh"
+says    = "search_after_upstream"
 
 # Abstract check: obstructions left over the keep-out
 [[fault]]
