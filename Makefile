@@ -551,7 +551,7 @@ eco-%: $(ECO)/release.mk $(addprefix $(ECO)/build/base/,$(BASE_FILES))
 # grade-TARGET makes TARGET there.
 GRADE         := build/grade
 GRADE_SOURCES := $(ECO_SOURCES) grade
-GRADE_PATCHES := $(ECO_PATCHES) $(wildcard grade/rtl.patch) grade/bench.patch
+GRADE_PATCHES := $(ECO_PATCHES) grade/rtl.patch grade/bench.patch
 
 $(GRADE)/sources.sha256: FORCE
 	$(call stamp,$@,$(shell find $(GRADE_SOURCES) -type f | sort))
