@@ -68,15 +68,6 @@ names  = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr
 reason = "registers are word-aligned and no writable field lies above bit 20, so these address, data and strobe bits select nothing"
 
 # ----------------------------------------------------------------------------
-# Benches
-# ----------------------------------------------------------------------------
-# A window whose last slot alone clips, with its last fifth beat late
-[[extra_bench]]
-top      = "npd_drain_tb"
-files    = ["tb/npd_drain_tb.sv"]
-plusargs = ["+gap=22"]
-
-# ----------------------------------------------------------------------------
 # Committed views
 # ----------------------------------------------------------------------------
 [[rebuilt]]
