@@ -48,7 +48,7 @@ export NPD_BUILD := $(BUILD)
         check-final equivalence early model bench test signoff signoff-timing picture sim \
         scan-shift xprop power-sources clean FORCE base-check scan-shift-final lane-latency masks \
         masks-faults cases-check release-views-1.1 change-map signoff-1.0 signoff-1.1 \
-        equivalence-final release-views-2.0 path-classes bank-reads compare-abstract drain
+        equivalence-final release-views-2.0 path-classes bank-reads compare-abstract drain spares-2.0
 
 all: place
 
@@ -567,6 +567,11 @@ $(GRADE)/release.mk: $(GRADE)/sources.sha256
 release-views-2.0: grade-views
 	mkdir -p views/2.0
 	cp $(addprefix $(GRADE)/build/npd/views/npd,.lef _slow.lib _fast.lib) views/2.0/
+
+# The grade's spare table, with each spare flop's clock leaf
+spares-2.0: grade-final
+	python3 scripts/spare_list.py $(GRADE)/build/npd/final/spares.tsv doc/spares-2.0.rst \
+	  --netlist $(GRADE)/build/npd/final/npd.v
 
 grade-%: $(GRADE)/release.mk
 	$(MAKE) --no-print-directory -C $(GRADE) $*
