@@ -5,9 +5,9 @@ npd NPRACH beamspace detector: review
 1 Findings
 ==========
 
-The findings of three reviews of the plan are kept here. R and S come from
-the two reviews of release 1.0, and E from the review of the release 1.1
-change. Each comes with the case that fails, and the plan and the
+The findings of four reviews of the plan are kept here. R and S come from
+the two reviews of release 1.0, E from the review of the release 1.1 change
+and G from the review of the 125 MHz grade (release 2.0). Each comes with the case that fails, and the plan and the
 specification were fixed as stated. A finding is covered by a testbench run
 (``+test=NAME``), a unit test of the reference model (``model/test_model.py``)
 or a step of the flow. The findings are listed in the following table.
@@ -93,4 +93,24 @@ or a step of the flow. The findings are listed in the following table.
 |      | stale bank data. A first write after a bank  |          | not a first write and overflows in I or Q.   | followed by a clean one at 1, 2, 8 and   |
 |      | word of +32,767 makes the unqualified        |          |                                              | 32 repetitions),                         |
 |      | overflow fire in a window with no clip.      |          |                                              | ``test_first_write_ignores_stale_banks`` |
++------+----------------------------------------------+----------+----------------------------------------------+------------------------------------------+
+| G1   | The search starts a fixed 8 cycles after the | high     | The stage counts upstream of the lanes stand | ``tb/run_drain.sh`` (a window whose last |
+|      | last fifth beat once the lanes are idle, and |          | in the package (``UPSTREAM_CYCLES`` = 7) and | slot alone clips, last fifth beat 22     |
+|      | counts no slot still in the combiner,        |          | the drain wait is that count plus one. The   | cycles late), passing on the grade and   |
+|      | transform or corner turn. With three stages  |          | assertion ``search_after_upstream`` fails if | failing on the fault                     |
+|      | added upstream and a 22-cycle gap before the |          | the search starts while a slot is upstream.  | ``upstream_stages_wait_8``; lane latency |
+|      | last fifth beat, the search starts before    |          | The lane latency bench holds the count to    | bench against the measured count;        |
+|      | the last slot reaches the lanes, and a clip  |          | the one measured at the top level. The grade | run 19                                   |
+|      | in that slot alone gives SAT = 0.            |          | adds no stage, so the wait stays at 8.       |                                          |
++------+----------------------------------------------+----------+----------------------------------------------+------------------------------------------+
+| G2   | The planned size would be corrected in the   | medium   | The limit of 64,000 cells stays a ceiling,   | First synthesis at 8.00 ns, run 17       |
+|      | locked limits, which the project cannot      |          | twice the customer's estimate, and the size  | (47,487 cells by unit, plan section      |
+|      | edit, and the limit of 64,000 cells was      |          | check allows 1.5 times it. The planned size  | 10.4)                                    |
+|      | called the plan.                             |          | by unit is corrected in the specification.   |                                          |
++------+----------------------------------------------+----------+----------------------------------------------+------------------------------------------+
+| G3   | The transform's valid chain is four cycles   | low      | The transform is pipelined inside its four   | Run 17 (no transform path fails at 8.00  |
+|      | long but carries two data ranks, so the      |          | cycles before any cycle is added. No path of | ns, worst +0.512 ns); lane latency bench |
+|      | margin of five added stages undercounts by   |          | the transform fails at 8.00 ns, so neither   | at 27 of 32 cycles                       |
+|      | two, and an added input stage would spend a  |          | is done.                                     |                                          |
+|      | cycle that the transform already has.        |          |                                              |                                          |
 +------+----------------------------------------------+----------+----------------------------------------------+------------------------------------------+

@@ -284,3 +284,31 @@ Summary word bit 56   0             ``SAT`` (section 3.1)
 
 Detection words are unchanged, and their bit 56 is still part of the candidate.
 Software tells the two revisions apart by the ``ID`` register.
+
+8 Changes in release 2.0
+========================
+
+Release 2.0 is the 125 MHz grade of release 1.1, a new layout with the same
+ports, pin order, pin positions, register map and words. Every transfer takes
+place in the same cycle as in release 1.1, counted in ``clk_core`` cycles, and
+every report word is the same bit for bit. The differences at the ports are
+timing only, as listed in the following table.
+
+=======================  =============================  =============================
+Item                     Release 1.1                    Release 2.0
+=======================  =============================  =============================
+``clk_core``             115 MHz, 8.70 ns               125 MHz, 8.00 ns
+``clk_cfg``              57.5 MHz, 17.40 ns             62.5 MHz, 16.00 ns
+Replay stream delay      3.5 ns outside the block       Unchanged, 3.5 ns
+Report port delay        4.35 ns outside the block      Unchanged, 4.35 ns
+AXI4-Lite delay          7.8 ns outside the block       Unchanged, 7.8 ns
+Time left inside         4.94, 4.09 and 9.34 ns         4.24, 3.39 and 7.94 ns
+(replay, report, AXI)
+Minimum reset length     4 ``clk_cfg`` cycles           4 ``clk_cfg`` cycles (64 ns)
+``ID`` register          0x4E504432                     0x4E504432
+=======================  =============================  =============================
+
+The times left inside are the period less the setup uncertainty of 0.26 ns and
+the delay outside. The ``ID`` value and the register map are the same, so
+software cannot tell the two grades apart by a register. The summary word
+still leaves within 50,000 cycles of a window's last beat, now 400 us.

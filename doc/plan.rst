@@ -717,4 +717,198 @@ Release    Change                   Reason
            ``npd``, ``npd_lane``,   requested as a metal-only change on release 1.0
            ``npd_report``,
            ``npd_regs``
+2.0        ``grade/rtl.patch``:     Drain wait taken from the package's count of the stages
+           ``npd_pkg``,             upstream of the lanes, and an assertion that the search
+           ``npd_sequencer``,       never starts while a slot is upstream (design review, G1).
+           ``npd``                  The netlist is unchanged.
 =========  =======================  ==========================================================
+
+10 Release 2.0: the 125 MHz grade
+=================================
+
+10.1 Grade
+----------
+
+Release 2.0 is release 1.1's function closed at 125 MHz, as a drop-in
+replacement for the 115 MHz macro in the same slot. The outline
+(2,347.20 by 1,564.92 um), the keep-out (393.12 um square), the layers, the
+pins, their order and positions, the register map (``ID`` 0x4E504432) and
+summary bit 56 (``SAT``) are those of release 1.1, and every cycle count of
+this specification stands. It is a new layout from synthesis on, so every mask
+is new. Its sign-off level is ``npd_125``, with the clocks, modes, port
+prefixes and macro instance names of ``npd``. The clocks of the grade are given
+in the following table.
+
+==========  ==========  ========  ===============================================
+Clock       Frequency   Period    Timing
+==========  ==========  ========  ===============================================
+clk_core    125 MHz     8.00 ns   Slow corner (1.08 V, 125 C) for setup, slow and
+                                  fast for hold
+clk_cfg     62.5 MHz    16.00 ns  ``clk_core`` / 2 in the chip's clock unit,
+                                  rising edges aligned, synchronous
+Test clock  25 MHz      40.00 ns  Both pins in phase in ``shift`` mode
+==========  ==========  ========  ===============================================
+
+The uncertainty (260 ps setup, 50 ps hold), the 5% derates and the 100 ps
+skew between the clock pins are those of section 5.1. The port delays stay as
+absolute figures, since they are the neighbours' own delays and wires and do
+not scale with the clock.
+
+10.2 Budgets at 8.00 ns
+-----------------------
+
+The budgets follow from the period less the setup uncertainty, 7.74 ns, and
+the port delays count from the mean clock arrival at the registers. They are
+listed in the following table with the worst slack measured on the final
+layout (slow corner, extracted, ``make path-classes``, in ns unless stated).
+
+=================  ==================================================  ==============  ==============
+Item               Derivation                                          Budget          Measured
+=================  ==================================================  ==============  ==============
+Bank read          7.74 + 0.50 macro clock lead - 7.12 for the         1.12            +0.864 slack
+                   macros' clock-to-output at 64 fF with the 5%
+                   derate (6.78 x 1.05), for the data wire, the read
+                   register's setup and the uncommon clock path
+Macro inputs       7.74 - 0.50 macro clock lead                        7.24            +2.459 slack
+Report outputs     8.00 - 0.26 - 4.35                                  3.39            +0.462 slack
+``report_ready``   8.00 - 0.26 - 4.35 to every flop it enables         3.39            +2.646 slack
+Replay inputs      8.00 - 0.26 - 3.50                                  4.24            +2.824 slack
+``replay_ready``   8.00 - 0.26 - 3.50                                  4.24            +0.931 slack
+AXI4-Lite          16.00 - 0.26 - 7.80, each way                       7.94            +5.353 slack
+Lane latency       One slot plus 16 cycles at one lane                 32 cycles       27 cycles
+Search             Last beat to summary word                           50,000 cycles   49,215 cycles
+Die area           The outline of release 1.0                          3,673,200 um²   3,673,180 um²
+Static drop        Of 1.2 V on each rail                               3%              0.063%
+Power              Workload run, typical corner                        n/a             28.1 mW
+=================  ==================================================  ==============  ==============
+
+The timing figures are from the grade's final layout (runs 18 and 19 share
+it), the cycle counts from the bench and the lane latency bench, and the area,
+drop and power from the sign-off run 19. The power rises with the clock from
+25.5 mW at 8.70 ns.
+
+10.3 Changes and their reasons
+------------------------------
+
+Release 1.1's RTL was first taken through the flow at 8.00 ns unchanged (run
+17). No path failed, at placement on ideal clocks (+0.137 ns) or in the final
+layout (+0.512 ns). Synthesis at 8.00 ns maps the transform's adders and the
+search's products to faster cells, which release 1.0 at 8.70 ns had not
+needed. The changes of the grade are listed in the following table, each with
+what calls for it.
+
+===============================  ==========================================  ==========================================
+Change                           Called for by                               Effect
+===============================  ==========================================  ==========================================
+Stage counts upstream of the     Design review G1: the drain wait must       The wait is 8 cycles as before; a stage
+lanes in ``npd_pkg``             follow every stage added upstream           added upstream raises it
+(``UPSTREAM_CYCLES`` = 7), the
+drain wait taken from them
+Assertion                        Design review G1                            No logic; fails in simulation if the
+``search_after_upstream``                                                    search starts with a slot upstream
+Read registers beside the        Run 17: 201 of 224 macro data pins drove    Every data pin drives its register alone,
+macros' data pins                a repair buffer, 16 more over 15 fF         13 to 26 um away, under 9.4 fF
+Clock leaves of at most 7        Run 18's first try: with leaves of 8 the    Every spare flop finds a leaf within the
+registers                        tree left 21 leaves with room for 39        fanout limit of 8
+                                 spare flops
+===============================  ==========================================  ==========================================
+
+The transform keeps its two data ranks in its four cycles (design review G3),
+since no path of it fails and no cycle is added upstream. No unit is retimed,
+and the report port needs no skid buffer, since ``report_ready`` reaches its
+flops with 2.646 ns to spare. The grade's RTL synthesizes to the same netlist
+as release 1.1's, so its equivalence to the RTL is proved on the same
+netlist.
+
+10.4 Size
+---------
+
+The first synthesis at 8.00 ns (run 17) gives 47,487 cells, which is the
+planned size of the grade. It is 681 cells over the 46,806 planned for release
+1.0 (section 7.1). The count by unit is given in the following table (before
+the scan flops are swapped in).
+
+==================  ======  =====  ===========  ==========
+Unit                Cells   Flops  Area (um²)   Change
+==================  ======  =====  ===========  ==========
+Beam transform      18,822  1,043  226,739      +362
+Timing search       12,949    786  153,473      +345
+Lane                 4,775    297   56,463      +24
+Combiner             4,576    824   76,348      -60
+Corner turn          1,307    412   27,661      -4
+Register file        1,283    291   22,833      +6
+SRAM wrappers          952    224  (macros)     -204
+Replay input         1,068    322   21,805      -11
+Hopping generator      622    114   10,332      +7
+Sequencer              506    123    9,736      -5
+Report                 381     70    6,470      -4
+Top level              246      6    2,083      +225
+Total               47,487  4,512  n/a          +681
+==================  ======  =====  ===========  ==========
+
+The sign-off's limit of 64,000 cells is twice the customer's estimate of
+32,000 and a ceiling, not the plan; the size check allows 1.5 times it. The
+standard cells of the final layout take 763,988 um², and the utilization is
+46.2% (run 19).
+
+10.5 Floorplan and clocking
+---------------------------
+
+The floorplan of section 7 stands: the same outline, keep-out, macro places
+and pins, so that the abstract equals release 1.0's line for line but for its
+antenna values (``make compare-abstract``). The macros stay where they were,
+since the bank reads meet with the read registers beside them.
+
+Each macro data output drives one read register. After timing-driven
+placement the register is moved to its pin's place, 12 um from the macro's
+edge on the side that faces the core, and the legalizer packs the registers
+into the nearest free sites. The 224 data nets are kept from repair before
+that placement, so no buffer is put between pin and register. The distances,
+loads and clock leads measured on the final layout are given in the
+following table (``make bank-reads``, run 19, slow corner).
+
+==================  ====  ============  ========  ==========
+Macro               Pins  Distance      Load      Clock lead
+                          (um)          (fF)      (ns)
+==================  ====  ============  ========  ==========
+u_accbank_l0_h1       32  13 to 19      6.5       0.519
+u_accbank_l0_h6       32  13 to 20      6.7       0.560
+u_accbank_l1_h1       32  13 to 26      6.8       0.508
+u_accbank_l1_h6       32  13 to 19      6.4       0.562
+u_bgbuf_p0_l0         24  15 to 23      9.4       0.573
+u_bgbuf_p0_l1         24  15 to 23      8.4       0.600
+u_bgbuf_p1_l0         24  21            7.0       0.558
+u_bgbuf_p1_l1         24  21 to 22      7.2       0.561
+==================  ====  ============  ========  ==========
+
+The macro clock pins are taken from their own branch about 0.5 ns ahead of the
+registers, as in section 7.6. The lead is the macro's clock arrival before the
+earliest of its read registers. The limits of the check are 100 um, 15 fF and
+a lead of at least 0.3 ns.
+
+The grade's clock leaves take seven registers at most, one fewer than the
+library's fanout limit, so that each of the 39 spare flops (section 7.7, 468
+spare cells in all) finds a leaf with room. The grade's spare table, with each
+spare flop's leaf and clock gate, is ``doc/spares-2.0.rst`` (``make
+spares-2.0``).
+
+10.6 Drain
+----------
+
+The sequencer waits ``UPSTREAM_CYCLES`` + 1 = 8 cycles after a window's last
+fifth beat before it reads the lanes' busy flags, because the last slot reaches
+the lanes ``UPSTREAM_CYCLES`` cycles after its fifth beat (input register 1,
+combiner 1, transform 4, corner turn 1). A slot still upstream of the lanes is
+not counted as busy, so a stage added upstream must raise the count, and the
+wait follows it. The assertion ``search_after_upstream`` holds that the search
+never starts while a slot lies between its fifth beat and the lanes. The lane
+latency bench takes the count from the package and fails when the drain bench
+measures another at the top level.
+
+The drain bench replays a window of 32 repetitions whose last slot alone
+clips, with its last fifth beat 27 cycles after the one before (a gap of 22
+cycles). It passes on the grade and fails on a copy with three stages added
+between the combiner and the transform and the wait left at 8, where the
+assertion fires and, with assertions off, the summary reads ``SAT`` = 0. Waits
+of 6, 7 and 9 cycles give the same search start, since the last slot keeps the
+lanes busy well past the wait; a wait of 5 fails.
