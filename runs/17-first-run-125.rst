@@ -1,6 +1,6 @@
-============================================================
+===============================================================
 Run 17: release 1.1 unchanged at 8.00 ns, the grade's first run
-============================================================
+===============================================================
 
 1 Run
 =====
