@@ -100,7 +100,7 @@ or a step of the flow. The findings are listed in the following table.
 |      | transform or corner turn. With three stages  |          | assertion ``search_after_upstream`` fails if | failing on the fault                     |
 |      | added upstream and a 22-cycle gap before the |          | the search starts while a slot is upstream.  | ``upstream_stages_wait_8``; lane latency |
 |      | last fifth beat, the search starts before    |          | The lane latency bench holds the count to    | bench against the measured count;        |
-|      | the last slot reaches the lanes, and a clip  |          | the one measured at the top level. The grade | run 19                                   |
+|      | the last slot reaches the lanes, and a clip  |          | the one measured at the top level. The grade | runs 19 and 20                           |
 |      | in that slot alone gives SAT = 0.            |          | adds no stage, so the wait stays at 8.       |                                          |
 +------+----------------------------------------------+----------+----------------------------------------------+------------------------------------------+
 | G2   | The planned size would be corrected in the   | medium   | The limit of 64,000 cells stays a ceiling,   | First synthesis at 8.00 ns, run 17       |

@@ -32,6 +32,7 @@ Run   Commit   LANES   Stage        WNS       TNS     Hold    Overflow  DRC    A
 17    76e2174  1       final        +0.512    0       +0.094  0         0      765,702
 18    0d8f177  1       sign-off     +0.560    0       +0.096  0         0      763,988
 19    c00e88b  1       sign-off     +0.560    0       +0.096  0         0      763,988
+20    b2f023e  1       release      +0.560    0       +0.096  0         0      763,988
 ====  =======  ======  ===========  ========  ======  ======  ========  =====  ===========
 
 Run 04 gives the flow's own extraction, run 05 the sign-off's. Run 06 times
@@ -41,11 +42,12 @@ corners. Runs 11 and 12 were made from clean checkouts. Runs 13 and 14 are
 release 1.1, the metal-only change on release 1.0; run 13 gives the flow's
 extraction of its first routings, run 14 the sign-off's. Run 15 is release
 1.1 from a clean checkout, and run 16 release 1.0 signed off from the same
-tree. Runs 17 to 19 are release 2.0, the 125 MHz grade, at 8.00 ns: run 17
+tree. Runs 17 to 20 are release 2.0, the 125 MHz grade, at 8.00 ns: run 17
 took release 1.1's RTL through the flow unchanged (17p its placement on
 ideal clocks, 17 its final layout with the flow's extraction), run 18 placed
 the read registers beside the macros and ran the sign-off on that layout,
-and run 19 is the grade's recorded sign-off.
+run 19 is the grade's recorded sign-off and run 20 its release from a clean
+checkout.
 
 Hold is judged from the clock tree on. The synthesis figures are by ideal
 clocks and fan-out wires.
