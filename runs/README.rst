@@ -33,6 +33,8 @@ Run   Commit   LANES   Stage        WNS       TNS     Hold    Overflow  DRC    A
 18    0d8f177  1       sign-off     +0.560    0       +0.096  0         0      763,988
 19    c00e88b  1       sign-off     +0.560    0       +0.096  0         0      763,988
 20    b2f023e  1       release      +0.560    0       +0.096  0         0      763,988
+21    b2f023e  1       sign-off     +0.294    0       +0.088  0         0      751,085
+22    5139758  1       sign-off     +0.432    0       +0.088  0         0      751,085
 ====  =======  ======  ===========  ========  ======  ======  ========  =====  ===========
 
 Run 04 gives the flow's own extraction, run 05 the sign-off's. Run 06 times
@@ -47,7 +49,8 @@ took release 1.1's RTL through the flow unchanged (17p its placement on
 ideal clocks, 17 its final layout with the flow's extraction), run 18 placed
 the read registers beside the macros and ran the sign-off on that layout,
 run 19 is the grade's recorded sign-off and run 20 its release from a clean
-checkout.
+checkout. Runs 21 and 22 signed releases 1.1 and 1.0 off again from the
+release 2.0 tree.
 
 Hold is judged from the clock tree on. The synthesis figures are by ideal
 clocks and fan-out wires.
