@@ -35,6 +35,7 @@ Run   Commit   LANES   Stage        WNS       TNS     Hold    Overflow  DRC    A
 20    b2f023e  1       release      +0.560    0       +0.096  0         0      763,988
 21    b2f023e  1       sign-off     +0.294    0       +0.088  0         0      751,085
 22    5139758  1       sign-off     +0.432    0       +0.088  0         0      751,085
+23    b9244a9  1       power        +0.560    0       +0.096  0         0      763,988
 ====  =======  ======  ===========  ========  ======  ======  ========  =====  ===========
 
 Run 04 gives the flow's own extraction, run 05 the sign-off's. Run 06 times
@@ -50,7 +51,8 @@ ideal clocks, 17 its final layout with the flow's extraction), run 18 placed
 the read registers beside the macros and ran the sign-off on that layout,
 run 19 is the grade's recorded sign-off and run 20 its release from a clean
 checkout. Runs 21 and 22 signed releases 1.1 and 1.0 off again from the
-release 2.0 tree.
+release 2.0 tree. Run 23 measured release 2.0's power by unit, class and
+phase on run 20's layout, before release 2.1's RTL was written.
 
 Hold is judged from the clock tree on. The synthesis figures are by ideal
 clocks and fan-out wires.
