@@ -27,6 +27,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("report", help="endpoint summary of one stage")
     parser.add_argument("--margin", type=float, default=0.5, help="slack counted as near, ns")
+    parser.add_argument("--gates", action="store_true", help="also list every clock gate's enable path")
     args = parser.parse_args()
 
     # Every line after the table's rule must parse
@@ -44,7 +45,9 @@ def main():
             if not match:
                 sys.exit(f"path_classes: line {number} not understood: {text[:80]}")
             start, end, slack = match.group(1), match.group(2), float(match.group(3))
-            if start.startswith("u_reset_sync"):
+            # Reset releases are recovery paths, but a gate that opens in
+            # reset takes the synchronized reset into its enable
+            if start.startswith("u_reset_sync") and not end.endswith("/GATE"):
                 continue
             rows[path_class(start, end)].append((slack, start, end))
     if not any(rows.values()):
@@ -60,6 +63,12 @@ def main():
         near = sum(1 for slack, _, _ in paths if slack < args.margin)
         slack, start, end = paths[0]
         print(f"{name:<12} {len(paths):>9} {slack:>+9.3f} {failing:>8} {near:>11}  {start} -> {end}")
+
+    if args.gates:
+        print()
+        print(f"{'clock gate':<40} {'slack ns':>9}  start")
+        for slack, start, end in sorted(rows["clock gates"], key=lambda row: row[2]):
+            print(f"{end.rsplit('/', 2)[0]:<40} {slack:>+9.3f}  {start}")
 
 
 if __name__ == "__main__":
