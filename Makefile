@@ -13,7 +13,7 @@ $(shell if [ ! -d build ]; then if [ -L build ]; then mkdir -p "$$(readlink buil
 
 include tools/tools.mk
 
-# A copy made for release 1.1 or 2.0 holds release.mk, which sets RELEASE.
+# A copy made for release 1.1, 2.0 or 2.1 holds release.mk, which sets RELEASE.
 -include release.mk
 RELEASE   ?= 1.0
 
@@ -34,6 +34,15 @@ PLACED    := $(BUILD)
 SDC_FUNC  := constraints/$(DESIGN)_125_func.sdc
 export NPD_SDC_FUNC := $(SDC_FUNC)
 export NPD_GRADE    := 125
+else ifeq ($(RELEASE),2.1)
+# The 125 MHz grade with its holding banks behind clock gates, a new layout
+# in the grade's slot
+CONFIG    := signoff/$(DESIGN)_125_lp.toml
+PLACED    := $(BUILD)
+REFERENCE_LEF := views/2.0/npd.lef
+SDC_FUNC  := constraints/$(DESIGN)_125_func.sdc
+export NPD_SDC_FUNC := $(SDC_FUNC)
+export NPD_GRADE    := 125
 else
 CONFIG    := signoff/$(DESIGN).toml
 PLACED    := $(BUILD)
@@ -48,7 +57,8 @@ export NPD_BUILD := $(BUILD)
         check-final equivalence early model bench test signoff signoff-timing picture sim \
         scan-shift xprop power-sources clean FORCE base-check scan-shift-final lane-latency masks \
         masks-faults cases-check release-views-1.1 change-map signoff-1.0 signoff-1.1 \
-        equivalence-final release-views-2.0 path-classes bank-reads compare-abstract drain spares-2.0
+        equivalence-final release-views-2.0 path-classes bank-reads compare-abstract drain spares-2.0 gate-check phase-power power-table \
+        release-views-2.1 spares-2.1 signoff-2.0
 
 all: place
 
@@ -258,9 +268,12 @@ check-final: final
 check-lef: $(BUILD)/views/npd.lef $(BUILD)/final/npd.def
 	python3 scripts/check_lef.py --lef $(BUILD)/views/npd.lef --def $(BUILD)/final/npd.def
 
-# A new layout's abstract against release 1.0's, which the top level placed
+# A new layout's abstract against the one the top level placed: release
+# 1.0's, or 2.0's for release 2.1
+REFERENCE_LEF ?= views/npd.lef
+
 compare-abstract: $(BUILD)/views/npd.lef
-	python3 scripts/compare_abstracts.py views/npd.lef $(BUILD)/views/npd.lef
+	python3 scripts/compare_abstracts.py $(REFERENCE_LEF) $(BUILD)/views/npd.lef
 
 check-lef-faults: $(BUILD)/views/npd.lef $(BUILD)/final/npd.def
 	python3 scripts/check_lef.py --lef $(BUILD)/views/npd.lef --def $(BUILD)/final/npd.def --fault-test
@@ -456,12 +469,18 @@ SIGNOFF_TARGET := signoff
 OWN_CHECKS     := check-floorplan check-final equivalence-final scan-shift-final xprop lane-latency drain \
                   bank-reads check-lef check-lef-faults compare-abstract check-liberty check-liberty-faults \
                   clock-report
+else ifeq ($(RELEASE),2.1)
+SIGNOFF_TARGET := signoff
+OWN_CHECKS     := check-floorplan check-final equivalence-final scan-shift-final xprop lane-latency drain \
+                  gate-check phase-power bank-reads check-lef check-lef-faults compare-abstract check-liberty check-liberty-faults \
+                  clock-report
 else
 SIGNOFF_TARGET := signoff-1.0
 OWN_CHECKS     := check-floorplan check-final scan-shift-final xprop lane-latency check-lef \
                   check-lef-faults check-liberty check-liberty-faults clock-report
 
-signoff: grade-signoff
+signoff: lp-signoff
+signoff-2.0: grade-signoff
 signoff-1.1: eco-signoff
 endif
 
@@ -482,6 +501,28 @@ lane-latency:
 # A window whose last slot alone clips, its last fifth beat late (release 2.0)
 drain:
 	bash tb/run_drain.sh
+
+# Each clock gate's open cycles against its bank's loads on the workload
+# (release 2.1)
+gate-check:
+	bash tb/run_gate_check.sh
+
+# Typical power of the workload's accumulation and search phases on the final
+# layout, and the window energy against the repetition count. The 32-repetition
+# mix must draw a fifth less than release 2.0's 33.08 mW (run 23).
+# PHASE_FLAGS= adds the whole-run window, which takes 15 minutes more.
+PHASE_MIX_LIMIT ?= 26.46
+PHASE_FLAGS     ?= --no-whole
+
+phase-power: final
+	python3 scripts/phase_power.py . $(BUILD)/phase --carriers 2,5 --threads $(NUM_THREADS) \
+	  --mix-limit $(PHASE_MIX_LIMIT) $(PHASE_FLAGS) | tee $(BUILD)/phase.txt
+
+# Power by unit and class from the last sign-off run's instance table
+SIGNOFF_OUT := build/signoff/$(basename $(notdir $(CONFIG)))
+
+power-table:
+	python3 scripts/power_table.py $(SIGNOFF_OUT)/power/instances.tsv --report $(SIGNOFF_OUT)/report.json
 
 # Feed points of the static drop, from the final layout's supply straps
 power-sources: final
@@ -575,6 +616,39 @@ spares-2.0: grade-final
 
 grade-%: $(GRADE)/release.mk
 	$(MAKE) --no-print-directory -C $(GRADE) $*
+
+# ----------------------------------------------------------------------------
+# Release 2.1, the 125 MHz grade with gated holding banks
+# ----------------------------------------------------------------------------
+# Release 2.0's function and slot with clock gates on the banks that hold in
+# most cycles. It is built in a copy with the patches of releases 1.1 and 2.0
+# and then those of lp/ applied; lp-TARGET makes TARGET there.
+LP         := build/lp
+LP_SOURCES := $(GRADE_SOURCES) lp
+LP_PATCHES := $(GRADE_PATCHES) lp/rtl.patch lp/bench.patch
+
+$(LP)/sources.sha256: FORCE
+	$(call stamp,$@,$(shell find $(LP_SOURCES) -type f | sort))
+
+$(LP)/release.mk: $(LP)/sources.sha256
+	rsync -a --checksum --delete $(LP_SOURCES) $(LP)/
+	cd $(LP) && for patch in $(LP_PATCHES); do patch -p1 --quiet --no-backup-if-mismatch < $$patch || exit 1; done
+	cd $(LP) && python3 model/gen_cases.py > /dev/null
+	if [ -f lp/signoff.csv ]; then cp lp/signoff.csv $(LP)/runs/signoff.csv; fi
+	echo 'RELEASE := 2.1' > $@
+
+# Release 2.1's committed abstract and timing models
+release-views-2.1: lp-views
+	mkdir -p views/2.1
+	cp $(addprefix $(LP)/build/npd/views/npd,.lef _slow.lib _fast.lib) views/2.1/
+
+# Release 2.1's spare table, with each spare flop's clock leaf and gate
+spares-2.1: lp-final
+	python3 scripts/spare_list.py $(LP)/build/npd/final/spares.tsv doc/spares-2.1.rst \
+	  --netlist $(LP)/build/npd/final/npd.v
+
+lp-%: $(LP)/release.mk
+	$(MAKE) --no-print-directory -C $(LP) $*
 endif
 
 clean:
