@@ -58,7 +58,7 @@ export NPD_BUILD := $(BUILD)
         scan-shift xprop power-sources clean FORCE base-check scan-shift-final lane-latency masks \
         masks-faults cases-check release-views-1.1 change-map signoff-1.0 signoff-1.1 \
         equivalence-final release-views-2.0 path-classes bank-reads compare-abstract drain spares-2.0 gate-check phase-power power-table \
-        release-views-2.1 spares-2.1 signoff-2.0
+        release-views-2.1 spares-2.1 signoff-2.0 base-check-2.0
 
 all: place
 
@@ -429,7 +429,10 @@ FLOW_CHECKS := check-floorplan equivalence early
 ECO_STEPS   := eco-model cases-check eco-bench base-check eco-equivalence
 GRADE_BENCH := grade-bench grade-lane-latency grade-drain
 GRADE_FLOW  := grade-synth grade-floorplan grade-pdn grade-place
-GRADE_CHECKS := grade-check-floorplan grade-equivalence grade-early
+GRADE_CHECKS := grade-check-floorplan grade-equivalence grade-early base-check-2.0
+LP_BENCH    := lp-bench lp-lane-latency lp-gate-check
+LP_FLOW     := lp-synth lp-floorplan lp-pdn lp-place
+LP_CHECKS   := lp-check-floorplan lp-equivalence lp-early
 
 test:
 	@passed=0; failed=0; broken=""; \
@@ -448,6 +451,10 @@ test:
 	for step in $(GRADE_BENCH); do run $$step || true; done; \
 	for step in $(GRADE_FLOW); do run $$step || broken=$${broken:-$$step}; done; \
 	for step in $(GRADE_CHECKS); do run $$step || true; done; \
+	broken=""; \
+	for step in $(LP_BENCH); do run $$step || true; done; \
+	for step in $(LP_FLOW); do run $$step || broken=$${broken:-$$step}; done; \
+	for step in $(LP_CHECKS); do run $$step || true; done; \
 	echo "test: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
@@ -480,8 +487,12 @@ OWN_CHECKS     := check-floorplan check-final scan-shift-final xprop lane-latenc
                   check-lef-faults check-liberty check-liberty-faults clock-report
 
 signoff: lp-signoff
-signoff-2.0: grade-signoff
 signoff-1.1: eco-signoff
+
+# Release 2.0 rebuilt and held to its recorded final DEF and GDS before its
+# sign-off
+signoff-2.0: base-check-2.0
+	$(MAKE) --no-print-directory grade-signoff
 endif
 
 $(SIGNOFF_TARGET): synth final gds views report
@@ -603,6 +614,10 @@ $(GRADE)/release.mk: $(GRADE)/sources.sha256
 	cd $(GRADE) && python3 model/gen_cases.py > /dev/null
 	if [ -f grade/signoff.csv ]; then cp grade/signoff.csv $(GRADE)/runs/signoff.csv; fi
 	echo 'RELEASE := 2.0' > $@
+
+# The rebuilt grade against the final DEF and GDS of runs 19 and 20
+base-check-2.0: grade-final grade-gds
+	cd $(GRADE)/build/npd && sha256sum --check $(CURDIR)/grade/release-2.0.sha256
 
 # The grade's committed abstract and timing models
 release-views-2.0: grade-views
