@@ -5,10 +5,11 @@ npd NPRACH beamspace detector: review
 1 Findings
 ==========
 
-The findings of four reviews of the plan are kept here. R and S come from
-the two reviews of release 1.0, E from the review of the release 1.1 change
-and G from the review of the 125 MHz grade (release 2.0). Each comes with the case that fails, and the plan and the
-specification were fixed as stated. A finding is covered by a testbench run
+The findings of five reviews of the plan are kept here. R and S come from
+the two reviews of release 1.0, E from the review of the release 1.1 change,
+G from the review of the 125 MHz grade (release 2.0) and P from the review of
+its power recovery (release 2.1). Each comes with the case that fails, and the
+plan and the specification were fixed as stated. A finding is covered by a testbench run
 (``+test=NAME``), a unit test of the reference model (``model/test_model.py``)
 or a step of the flow. The findings are listed in the following table.
 
@@ -113,4 +114,32 @@ or a step of the flow. The findings are listed in the following table.
 |      | margin of five added stages undercounts by   |          | the transform fails at 8.00 ns, so neither   | at 27 of 32 cycles                       |
 |      | two, and an added input stage would spend a  |          | is done.                                     |                                          |
 |      | cycle that the transform already has.        |          |                                              |                                          |
++------+----------------------------------------------+----------+----------------------------------------------+------------------------------------------+
+| P1   | A 32-repetition window was taken as half     | high     | Each phase's power is measured on its own    | ``make phase-power`` on releases 2.0     |
+|      | accumulation and half search. At one lane it |          | windows of the workload, for both releases   | (run 23) and 2.1 (run 24); the energy    |
+|      | is 98,304 accumulation against 49,215 search |          | by the same method. The notes give the       | table of the integration notes,          |
+|      | cycles, the mirror of the workload. A        |          | window energy against the repetition count   | section 15; README section 6             |
+|      | release that meets 22.5 mW on the workload   |          | and the 32-repetition mix, which must be a   |                                          |
+|      | can draw about 24 mW at 32 repetitions.      |          | fifth below release 2.0's too.               |                                          |
++------+----------------------------------------------+----------+----------------------------------------------+------------------------------------------+
+| P2   | Whole units were gated, but some of their    | high     | A bank is defined by its flops' load         | Locked bench (``+test=stalls``,          |
+|      | flops load in every cycle or on events of    |          | condition. Ready, toggle copies, sticky      | ``+test=framing``, ``+test=resets``);    |
+|      | their own. Behind the replay gate no beat    |          | status, counters, state and handshake flops  | ``make gate-check`` on the workload,     |
+|      | is ever accepted, a frozen toggle copy       |          | stay on the free clock (plan, section        | failing on the fault                     |
+|      | counts ``done_count`` in every cycle or      |          | 11.3).                                       | ``report_word_gate_valid``               |
+|      | fires abort, and the sticky core-reset bit   |          |                                              |                                          |
+|      | is set by a reset, not a write.              |          |                                              |                                          |
++------+----------------------------------------------+----------+----------------------------------------------+------------------------------------------+
+| P3   | The corner turn and the search were named as | medium   | Neither gate changes. The lane gate opens    | Locked bench (twelve runs); equivalence  |
+|      | levers. A search gate narrowed to valid bins |          | for product slots only, and the unread       | of the final netlist with the RTL;       |
+|      | misses the launch edge, which clears the     |          | beam-group writes of the last group of each  | ``make gate-check`` (lane open 25.0%     |
+|      | noise sum and list, and the 20 cycles after  |          | repetition are dropped.                      | against 33.3%, no unread word)           |
+|      | the last bin, so no summary word leaves.     |          |                                              |                                          |
++------+----------------------------------------------+----------+----------------------------------------------+------------------------------------------+
+| P4   | The replay beat, window context, report word | low      | These banks are gated by enables built from  | Locked bench (``+test=stalls``);         |
+|      | and register-file banks load on a port       |          | registers alone that are never low when a    | ``report_ready`` to its flops +2.719 ns  |
+|      | handshake, whose enable can neither come     |          | load is due (``replay_ready``, the waiting   | against 3.39 ns less the gate's early    |
+|      | from a register nor be registered ahead:     |          | word, the write ready flop), and the         | clock (run 24)                           |
+|      | a registered ``report_ready`` repeats a word |          | handshake stays the load enable inside.      |                                          |
+|      | when a stall ends.                           |          |                                              |                                          |
 +------+----------------------------------------------+----------+----------------------------------------------+------------------------------------------+

@@ -312,3 +312,30 @@ The times left inside are the period less the setup uncertainty of 0.26 ns and
 the delay outside. The ``ID`` value and the register map are the same, so
 software cannot tell the two grades apart by a register. The summary word
 still leaves within 50,000 cycles of a window's last beat, now 400 us.
+
+9 Changes in release 2.1
+========================
+
+Release 2.1 is release 2.0 with clock gates on the register banks that hold
+in most cycles, a new layout in the same slot. Nothing changes at the ports
+but timing. Every transfer takes place in the same ``clk_core`` or ``clk_cfg``
+cycle as in release 2.0, every report word is the same bit for bit, and the
+register map, the reset values and the ``ID`` value (0x4E504432) are the same,
+so software cannot tell the two releases apart. The port items are compared in
+the following table.
+
+=======================  =============================  =============================
+Item                     Release 2.0                    Release 2.1
+=======================  =============================  =============================
+``clk_core``             125 MHz, 8.00 ns               Unchanged
+``clk_cfg``              62.5 MHz, 16.00 ns             Unchanged
+Time left inside         4.24, 3.39 and 7.94 ns         Unchanged
+(replay, report, AXI)
+Minimum reset length     4 ``clk_cfg`` cycles (64 ns)   Unchanged
+``ID`` register          0x4E504432                     0x4E504432
+=======================  =============================  =============================
+
+The beam-group buffer words of the last symbol group of each repetition are no
+longer written, since no product reads them. They were never visible at a port
+or in a register. The slack that the layout leaves on each port budget is given
+in the plan, section 11.

@@ -721,6 +721,11 @@ Release    Change                   Reason
            ``npd_pkg``,             upstream of the lanes, and an assertion that the search
            ``npd_sequencer``,       never starts while a slot is upstream (design review, G1).
            ``npd``                  The netlist is unchanged.
+2.1        ``lp/rtl.patch``:        Clock gates on the banks that hold in most cycles, the
+           every unit but the       lane gate narrowed to product slots and the unread
+           transform, corner turn,  beam-group writes dropped (section 11)
+           hopping generator and
+           timing search
 =========  =======================  ==========================================================
 
 10 Release 2.0: the 125 MHz grade
@@ -912,3 +917,196 @@ between the combiner and the transform and the wait left at 8, where the
 assertion fires and, with assertions off, the summary reads ``SAT`` = 0. Waits
 of 6, 7 and 9 cycles give the same search start, since the last slot keeps the
 lanes busy well past the wait; a wait of 5 fails.
+
+11 Release 2.1: power recovery on the 125 MHz grade
+===================================================
+
+11.1 Release
+------------
+
+Release 2.1 is release 2.0 with its typical power cut by at least a fifth, from
+28.1 mW to at most 22.5 mW on the sign-off workload (eight carriers at eight
+repetitions, 8.00 ns, typical corner). The slot, function, register map
+(``ID`` 0x4E504432), clocks, modes, port budgets, cycle counts, scan
+structure, static drop limit and cells ceiling are those of release 2.0
+(section 10), and the read registers stay beside their macros' data pins. It
+is a new layout from synthesis on. Its sign-off level is ``npd_125_lp``, with
+the clocks, modes, port prefixes and macro instance names of ``npd``. The RTL
+change is ``lp/rtl.patch`` on release 2.0, and make builds the release in a
+copy of its own (``make lp-TARGET``). At 32 repetitions, where two thirds of
+a window's cycles accumulate, release 2.1 must also draw a fifth less than
+release 2.0, measured by the same method on both (design review, P1).
+
+11.2 Power budget
+-----------------
+
+Release 2.0's power was measured before the RTL was changed (run 23), from
+the sign-off's instance table and on windows of the workload. A flop that is
+clocked in every cycle draws about 4.4 uW at 125 MHz whether it loads or not,
+and about 0.3 uW behind a closed gate. The budget by unit is given in the
+following table, in mW, with each gated branch's tree buffers in its unit.
+The planned figures count each new gate's measured open share (section 11.3)
+against the flops and tree buffers behind it.
+
+======================  =============  =============  ==========================================
+Unit                    2.0 (run 23)   2.1 planned    Lever
+======================  =============  =============  ==========================================
+Replay input            1.56           0.30           Beat register gated on ``replay_ready``
+Combiner                3.80           0.60           Partial sums and output gated on their
+                                                      loads
+Beam transform          0.71           0.71           None, gated already
+Corner turn             1.36           1.36           None (design review, P3)
+Lane                    1.69           1.40           Gate narrowed to product slots
+Timing search           6.84           6.84           None (design review, P3)
+Sequencer               0.59           0.50           Window context gated on ``replay_ready``
+Hopping generator       0.52           0.52           None
+Report                  0.34           0.05           Report word gated on a waiting word
+Register file           0.74           0.15           Configuration gated on the write ready
+                                                      flop
+Beam-group macros       2.70           2.30           Unread group-3 writes dropped
+Bank read registers     1.07           0.15           Gated on the cycle after a read
+Accumulator macros      0.23           0.23           None
+Free tree buffers       5.00           2.60           Branches of the new gates stop with them
+Others                  0.95           0.90           Repair buffers, spare flops, clock gates
+Total                   28.10          18.6
+======================  =============  =============  ==========================================
+
+By class the plan moves 6.4 mW out of the flops (13.39 to about 7.0 mW) and
+2.9 mW out of the clock network (7.25 to about 4.4 mW), and leaves the logic
+(4.54 mW) and the macros (2.93 mW, about 2.5 mW without the unread writes).
+The phases of release 2.0 draw 36.69 mW while a window accumulates and
+25.86 mW while it is searched (run 23). Every new gate but the lane's saves
+in both phases, since the replay register, the combiner, the read registers
+and the control banks were clocked through the search as well.
+
+11.3 Clock gates
+----------------
+
+Each gate is the kit's latch-based cell ``sg13g2_slgcp_1`` behind the
+``npd_clock_gate`` wrapper, at the root of its bank's branch, so that the
+tree buffers behind a closed gate stop too. A bank is the set of flops with
+one load condition. The gates of release 2.1 are listed in the following
+table with the open share that the workload gives them (``make gate-check``,
+590,651 ``clk_core`` cycles). The flops are counted in the final netlist,
+spare flops left out.
+
+=============================  ===========================  =====  ==============================  ==============================  ======
+Gate                           Bank                         Flops  Load condition                  Enable                          Open
+=============================  ===========================  =====  ==============================  ==============================  ======
+``u_replay_in.u_beat_gate``    Replay beat register         321    Accepted beat (port             ``replay_ready``                10.5%
+                                                                   handshake)
+``u_sequencer.u_window_gate``  Window context               33     Accepted start beat             ``replay_ready``                10.5%
+``u_combiner.u_partial_gate``  Partial sums                 384    Beat with symbol 0 to 3         ``beat_valid`` and symbol       8.3%
+``u_combiner.u_total_gate``    Combined output and context  440    Beat with symbol 4              ``beat_valid`` and symbol       2.1%
+``u_bgbuf_*.u_read_gate``      Read register, each bank     24     Cycle after a read              Registered read strobe          4.2 to
+                                                                                                                                   8.3%
+``u_accbank_*.u_read_gate``    Read register, each bank     32     Cycle after a port-A read       Registered read strobe          4.2 to
+                                                                                                                                   8.3%
+``u_report.u_word_gate``       Report word                  64     Word taken into the register    Word waiting (``res_valid``,    0.01%
+                                                                   (port handshake)                summary not loaded)
+``u_regs.u_config_gate``       ``CTRL`` and carrier words   241    Write handshake to them         Write ready flop                0.01%
+                                                                                                                                   (clk_cfg)
+``g_lane[0].u_lane``           Lane pipeline                295    Product beam or a stage valid   Product slot arriving or in     25.0%
+``.u_clock_gate``                                                                                  the lane, or a stage valid
+=============================  ===========================  =====  ==============================  ==============================  ======
+
+The gates of the transform, the corner turn and the timing search stay as
+they are (design review, P3). The lane's gate was open in 33.3% of the cycles
+before it was narrowed.
+
+The flops that load in every cycle or on events of their own stay on the free
+clock (design review, P2): ``replay_ready``, the valid and handshake flops of
+every port, the toggles and their copies in both domains, the sticky status
+bits, ``done_count``, the sequencer's counters, state and slot context, and
+the ``reading`` flops of the bank wrappers. Four banks load on a port
+handshake, which can neither drive a gate in time nor be registered a cycle
+ahead (design review, P4). Their gates are opened by a flop that is always
+set when a load can be due (``replay_ready``, the waiting word, the write
+ready flop), and the handshake stays the load enable inside the gated bank.
+The combiner's and the read registers' enables are their banks' whole load
+conditions, so their flops have no enable of their own.
+
+Every new gate is also open while its domain's synchronized reset is
+asserted. In silicon the asynchronous reset needs no clock, but a simulation
+that starts with the reset already low sees no falling edge, and the flops
+behind a closed gate would keep their start values (the register file's
+defaults among them). Every gate passes the clock while ``scan_en`` is 1, so
+that shift reaches each flop behind it.
+
+The read registers take the macro's output in the cycle after a read alone.
+The macros hold their outputs until the next read, also through a write, so
+the register holds the same word that it took before. The beam-group words
+of the last group of each repetition (group index 3 modulo 4) are no longer
+written, since only groups 1 to 3 take products and no product reads them. The
+slot context carries the bit ``unread`` for them.
+
+11.4 Enable timing
+------------------
+
+A gate latches its enable while its clock is low, and its clock arrives ahead
+of its registers by the insertion of the branch below it. Every enable comes
+from a flop through at most two gates. The worst enable slack of each gate at
+8.00 ns is given in the following table (slow corner, extracted, run 24,
+``make lp-path-classes CLASS_STAGE=final``, with ``--gates``). Where the worst
+start is the reset synchronizer, the functional enable has more.
+
+=================================  ========  =====================================
+Gate                               Slack ns  Worst start
+=================================  ========  =====================================
+``u_replay_in.u_beat_gate``        +2.971    Core reset synchronizer
+``u_sequencer.u_window_gate``      +3.265    Core reset synchronizer
+``u_combiner.u_partial_gate``      +3.389    Core reset synchronizer
+``u_combiner.u_total_gate``        +3.111    Core reset synchronizer
+``u_bgbuf_*.u_read_gate``          +2.776    Core reset synchronizer
+``u_accbank_*.u_read_gate``        +3.945    Core reset synchronizer
+``u_report.u_word_gate``           +4.079    Core reset synchronizer
+``u_regs.u_config_gate``           +13.061   Register-file reset synchronizer
+``g_lane[0].u_lane.u_clock_gate``  +5.704    ``gate_enable``
+=================================  ========  =====================================
+
+``report_ready`` reaches the report word's flops with +2.719 ns to spare
+against its 3.39 ns (release 2.0: +2.646 ns), since it enables the load
+inside the gate and not the gate itself. The other port budgets keep their
+slack within 0.13 ns of release 2.0's (section 10.2).
+
+11.5 Clock trees
+----------------
+
+The placer puts each gate near its bank, and the tree builder gives each gate
+a branch of its own: every sink behind a gate is a flop of its bank or a
+spare flop. The skew among the 4,233 ``clk_core`` sinks at slow is 0.156 ns
+(release 2.0: 0.142 ns), and the insertion 1.785 ns on average, 0.064 ns more
+than release 2.0's. Hold at fast is repaired, not waived, and the worst hold
+slack is +0.093 ns. Thirty-four of the 39 spare flops hang on a gated leaf,
+since most leaves are now behind a gate; the spare table
+(``doc/spares-2.1.rst``, ``make spares-2.1``) names each flop's gate.
+
+11.6 Size
+---------
+
+The first synthesis of release 2.1 gives 45,689 cells, 1,798 fewer than
+release 2.0's 47,487 (section 10.4). The combiner loses 1,895 cells, the
+enable multiplexers of its 824 flops, whose gates now hold them. The other
+units change by under 300 cells each, the transform and the timing search by
+synthesis alone. The count by unit is given in the following table.
+
+==================  ======  =====  ==========
+Unit                Cells   Flops  Change
+==================  ======  =====  ==========
+Beam transform      19,006  1,044  +184
+Timing search       12,654    786  -295
+Lane                 4,903    297  +128
+Combiner             2,681    825  -1,895
+Corner turn          1,314    413  +7
+Register file        1,287    291  +4
+SRAM wrappers          975    232  +23
+Replay input         1,082    322  +14
+Hopping generator      623    114  +1
+Sequencer              512    125  +6
+Report                 420     70  +39
+Top level              232      6  -14
+Total               45,689  4,525  -1,798
+==================  ======  =====  ==========
+
+The eight new ``reading`` flops are in the SRAM wrappers, and the ``unread``
+bit adds one flop to each slot context register on the way to the lanes.
