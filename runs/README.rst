@@ -36,6 +36,8 @@ Run   Commit   LANES   Stage        WNS       TNS     Hold    Overflow  DRC    A
 21    b2f023e  1       sign-off     +0.294    0       +0.088  0         0      751,085
 22    5139758  1       sign-off     +0.432    0       +0.088  0         0      751,085
 23    b9244a9  1       power        +0.560    0       +0.096  0         0      763,988
+24    e1f8b0b  1       sign-off     +0.628    0       +0.093  0         0      753,990
+25    e1f8b0b  1       sign-off     +0.628    0       +0.093  0         0      753,990
 ====  =======  ======  ===========  ========  ======  ======  ========  =====  ===========
 
 Run 04 gives the flow's own extraction, run 05 the sign-off's. Run 06 times
@@ -52,7 +54,8 @@ the read registers beside the macros and ran the sign-off on that layout,
 run 19 is the grade's recorded sign-off and run 20 its release from a clean
 checkout. Runs 21 and 22 signed releases 1.1 and 1.0 off again from the
 release 2.0 tree. Run 23 measured release 2.0's power by unit, class and
-phase on run 20's layout, before release 2.1's RTL was written.
+phase on run 20's layout, before release 2.1's RTL was written. Runs 24 and
+25 are release 2.1's first layout and its recorded sign-off, on one layout.
 
 Hold is judged from the clock tree on. The synthesis figures are by ideal
 clocks and fan-out wires.
