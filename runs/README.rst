@@ -38,6 +38,10 @@ Run   Commit   LANES   Stage        WNS       TNS     Hold    Overflow  DRC    A
 23    b9244a9  1       power        +0.560    0       +0.096  0         0      763,988
 24    e1f8b0b  1       sign-off     +0.628    0       +0.093  0         0      753,990
 25    e1f8b0b  1       sign-off     +0.628    0       +0.093  0         0      753,990
+26    b5ad203  1       release      +0.628    0       +0.093  0         0      753,990
+27    b5ad203  1       sign-off     +0.560    0       +0.096  0         0      763,988
+28    b5ad203  1       sign-off     +0.294    0       +0.088  0         0      751,085
+29    b5ad203  1       sign-off     +0.432    0       +0.088  0         0      751,085
 ====  =======  ======  ===========  ========  ======  ======  ========  =====  ===========
 
 Run 04 gives the flow's own extraction, run 05 the sign-off's. Run 06 times
@@ -56,6 +60,8 @@ checkout. Runs 21 and 22 signed releases 1.1 and 1.0 off again from the
 release 2.0 tree. Run 23 measured release 2.0's power by unit, class and
 phase on run 20's layout, before release 2.1's RTL was written. Runs 24 and
 25 are release 2.1's first layout and its recorded sign-off, on one layout.
+Run 26 is release 2.1 from a clean checkout, and runs 27 to 29 signed releases
+2.0, 1.1 and 1.0 off again from the release 2.1 tree.
 
 Hold is judged from the clock tree on. The synthesis figures are by ideal
 clocks and fan-out wires.
