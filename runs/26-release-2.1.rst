@@ -51,4 +51,5 @@ equal to release 2.0's but for its antenna values.
 ``HOME``, passed all 35 steps of ``make test`` in 1,647 s (27 minutes), while
 this run and run 27 took most of the machine. Release 2.1 adds 10 steps
 (about 9 minutes, the bench with mutants and coverage 349 s of them) and the
-grade's hash check adds 216 s.
+grade's hash check adds 216 s. On commit a865030, with the machine to
+itself, ``.ci/run`` passed the same 35 steps in 1,116 s (19 minutes).
