@@ -53,6 +53,19 @@ export NPD_GRADE    := 125
 export NPD_OUTLINE  := compact
 POWER_TOML := signoff/$(DESIGN)_power_compact.toml
 KEEPOUT    := 1596.48,933.66,1989.60,1326.78
+else ifeq ($(RELEASE),3.1)
+# Release 3.0 with the memory self-test, a new layout in release 3.0's
+# floorplan and pins
+CONFIG    := signoff/$(DESIGN)_125_bist.toml
+PLACED    := $(BUILD)
+SDC_FUNC  := constraints/$(DESIGN)_125_bist_func.sdc
+export NPD_SDC_FUNC := $(SDC_FUNC)
+export NPD_GRADE    := 125
+export NPD_OUTLINE  := compact
+export NPD_VARIANT  := bist
+POWER_TOML := signoff/$(DESIGN)_power_compact.toml
+KEEPOUT    := 1596.48,933.66,1989.60,1326.78
+REFERENCE_LEF := views/3.0/npd.lef
 else
 CONFIG    := signoff/$(DESIGN).toml
 PLACED    := $(BUILD)
@@ -69,7 +82,9 @@ export NPD_BUILD := $(BUILD)
         masks-faults cases-check release-views-1.1 change-map signoff-1.0 signoff-1.1 \
         equivalence-final release-views-2.0 path-classes bank-reads compare-abstract drain spares-2.0 gate-check phase-power power-table \
         release-views-2.1 spares-2.1 signoff-2.0 base-check-2.0 signoff-2.1 base-check-2.1 \
-        release-views-3.0 base-check-3.0 spares-3.0 spare-check drop-share drop-share-faults
+        release-views-3.0 base-check-3.0 spares-3.0 spare-check drop-share drop-share-faults \
+        signoff-3.0 release-views-3.1 spares-3.1 selftest-power selftest-power-faults pin-check pin-check-faults \
+        mbist-faults spare-check-faults pin-check-place
 
 all: place
 
@@ -91,7 +106,8 @@ define stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
-FLOW_COMMON := flow/config.tcl flow/config_125.tcl flow/config_compact.tcl flow/setup.tcl tools/tools.mk
+FLOW_COMMON := flow/config.tcl flow/config_125.tcl flow/config_compact.tcl flow/config_bist.tcl flow/setup.tcl \
+               tools/tools.mk
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -463,9 +479,10 @@ GRADE_BENCH := grade-bench grade-lane-latency grade-drain
 GRADE_FLOW  := grade-synth grade-floorplan grade-pdn grade-place
 GRADE_CHECKS := grade-check-floorplan grade-equivalence grade-early base-check-2.0
 LP_CHECKS   := base-check-2.1
-COMPACT_BENCH  := compact-bench compact-lane-latency compact-gate-check
-COMPACT_FLOW   := compact-synth compact-floorplan compact-pdn compact-place
-COMPACT_CHECKS := compact-check-floorplan compact-equivalence compact-early
+COMPACT_CHECKS := base-check-3.0
+BIST_BENCH  := bist-bench bist-mbist-faults bist-lane-latency bist-gate-check
+BIST_FLOW   := bist-synth bist-floorplan bist-pdn bist-place
+BIST_CHECKS := bist-check-floorplan bist-pin-check-place bist-equivalence bist-early
 
 test:
 	@passed=0; failed=0; broken=""; \
@@ -486,9 +503,10 @@ test:
 	for step in $(GRADE_CHECKS); do run $$step || true; done; \
 	broken=""; \
 	for step in $(LP_CHECKS); do run $$step || true; done; \
-	for step in $(COMPACT_BENCH); do run $$step || true; done; \
-	for step in $(COMPACT_FLOW); do run $$step || broken=$${broken:-$$step}; done; \
 	for step in $(COMPACT_CHECKS); do run $$step || true; done; \
+	for step in $(BIST_BENCH); do run $$step || true; done; \
+	for step in $(BIST_FLOW); do run $$step || broken=$${broken:-$$step}; done; \
+	for step in $(BIST_CHECKS); do run $$step || true; done; \
 	echo "test: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
@@ -522,12 +540,19 @@ OWN_CHECKS     := check-floorplan check-final equivalence-final scan-shift-final
                   gate-check phase-power bank-reads check-lef check-lef-faults check-liberty check-liberty-faults \
                   clock-report spare-check
 REPORT_CHECKS  := drop-share drop-share-faults
+else ifeq ($(RELEASE),3.1)
+SIGNOFF_TARGET := signoff
+OWN_CHECKS     := check-floorplan check-final pin-check pin-check-faults compare-abstract equivalence-final \
+                  scan-shift-final xprop lane-latency drain gate-check mbist-faults phase-power bank-reads \
+                  check-lef check-lef-faults check-liberty check-liberty-faults clock-report spare-check \
+                  spare-check-faults
+REPORT_CHECKS  := drop-share drop-share-faults selftest-power selftest-power-faults
 else
 SIGNOFF_TARGET := signoff-1.0
 OWN_CHECKS     := check-floorplan check-final scan-shift-final xprop lane-latency check-lef \
                   check-lef-faults check-liberty check-liberty-faults clock-report
 
-signoff: compact-signoff
+signoff: bist-signoff
 signoff-1.1: eco-signoff
 
 # Releases 2.0 and 2.1 rebuilt and held to their recorded final DEF and GDS
@@ -537,6 +562,9 @@ signoff-2.0: base-check-2.0
 
 signoff-2.1: base-check-2.1
 	$(MAKE) --no-print-directory lp-signoff
+
+signoff-3.0: base-check-3.0
+	$(MAKE) --no-print-directory compact-signoff
 endif
 
 $(SIGNOFF_TARGET): synth final gds views report
@@ -572,6 +600,13 @@ gate-check:
 PHASE_MIX_LIMIT ?= 26.46
 PHASE_FLAGS     ?= --no-whole
 
+# Release 3.1 measures its self-test in the bench run that the self-test's
+# power configuration names, held to the accumulation phase of release 3.0
+# (26.12 mW, run 34).
+ifeq ($(RELEASE),3.1)
+PHASE_FLAGS += --sdc $(SDC_FUNC) --selftest "$(SELFTEST_RUN)" --selftest-limit $(SELFTEST_LIMIT)
+endif
+
 phase-power: final
 	python3 scripts/phase_power.py . $(BUILD)/phase --carriers 2,5 --threads $(NUM_THREADS) \
 	  --mix-limit $(PHASE_MIX_LIMIT) $(PHASE_FLAGS) | tee $(BUILD)/phase.txt
@@ -584,9 +619,18 @@ power-table:
 
 # Each register class's distance to its nearest spare group in the final
 # layout, at most 250 um
+# Release 3.1 also hangs every spare flop on the free-running clock.
+ifeq ($(RELEASE),3.1)
+SPARE_FLAGS := --free-clock
+endif
+
 spare-check: final
 	python3 scripts/spare_list.py $(BUILD)/final/spares.tsv $(BUILD)/final/spares.rst \
-	  --netlist $(BUILD)/final/npd.v --def $(BUILD)/final/npd.def --distance-limit 250
+	  --netlist $(BUILD)/final/npd.v --def $(BUILD)/final/npd.def --distance-limit 250 $(SPARE_FLAGS)
+
+spare-check-faults: final
+	python3 scripts/spare_list.py $(BUILD)/final/spares.tsv $(BUILD)/final/spares.rst \
+	  --netlist $(BUILD)/final/npd.v --def $(BUILD)/final/npd.def --distance-limit 250 $(SPARE_FLAGS) --fault-test
 
 # Each rail's static drop in the last sign-off run against the block's share
 # of the chip's limit, and damaged copies of the report, which must fail
@@ -597,6 +641,38 @@ drop-share:
 
 drop-share-faults:
 	python3 scripts/drop_share.py $(SIGNOFF_OUT)/report.json --share $(DROP_SHARE) --fault-test
+
+# The self-test's power and static drop (release 3.1): the sign-off's power
+# and drop checks on the bench run that holds a self-test, in a configuration
+# and folder of their own, held to the accumulation phase's power of release
+# 3.0 (run 34) and to the block's share of the drop
+SELFTEST_CONFIG := signoff/$(DESIGN)_125_bist_selftest.toml
+SELFTEST_OUT    := build/signoff/$(basename $(notdir $(SELFTEST_CONFIG)))
+SELFTEST_LIMIT  ?= 26.12
+SELFTEST_RUN    := $(shell sed -n 's/^workload = "\(.*\)"/+\1/p' signoff/npd_power_selftest.toml | sed 's/,/ +/g')
+
+selftest-power: final
+	signoff run $(SELFTEST_CONFIG) -D build=$(BUILD) --only power,ir --out $(SELFTEST_OUT) $(filter --record,$(SIGNOFF_FLAGS))
+	python3 scripts/drop_share.py $(SELFTEST_OUT)/report.json --share $(DROP_SHARE) --power-limit $(SELFTEST_LIMIT)
+
+selftest-power-faults:
+	python3 scripts/drop_share.py $(SELFTEST_OUT)/report.json --share $(DROP_SHARE) --power-limit $(SELFTEST_LIMIT) \
+	  --fault-test
+
+# A drop-in's outline, pins, macros and keep-out against release 3.0's
+# (PIN_STAGE=place before routing), and a copy with a pin moved, which must
+# fail
+FOOTPRINT ?= compact/footprint-3.0.txt
+PIN_STAGE ?= final
+
+pin-check: $(PIN_STAGE)
+	python3 scripts/compare_footprint.py $(BUILD)/$(PIN_STAGE)/npd.def $(FOOTPRINT)
+
+pin-check-place:
+	$(MAKE) --no-print-directory pin-check PIN_STAGE=place
+
+pin-check-faults: $(PIN_STAGE)
+	python3 scripts/compare_footprint.py $(BUILD)/$(PIN_STAGE)/npd.def $(FOOTPRINT) --fault-test
 
 # Feed points of the static drop, from the final layout's supply straps
 POWER_TOML ?= signoff/npd_power.toml
@@ -773,6 +849,43 @@ spares-3.0: compact-final
 
 compact-%: $(COMPACT)/release.mk
 	$(MAKE) --no-print-directory -C $(COMPACT) $*
+
+# ----------------------------------------------------------------------------
+# Release 3.1, the memory self-test
+# ----------------------------------------------------------------------------
+# Release 3.0 with a self-test of the eight macros, in release 3.0's
+# floorplan and pins. It is built in a copy with release 2.1's patches and
+# then those of bist/; the copy's RELEASE 3.1 adds the self-test's settings
+# (flow/config_bist.tcl) to the compact outline's. bist-TARGET makes TARGET
+# there.
+BIST         := build/bist
+BIST_SOURCES := $(COMPACT_SOURCES) bist
+BIST_PATCHES := $(LP_PATCHES) bist/rtl.patch bist/bench.patch
+
+$(BIST)/sources.sha256: FORCE
+	$(call stamp,$@,$(shell find $(BIST_SOURCES) -type f | sort))
+
+$(BIST)/release.mk: $(BIST)/sources.sha256
+	rsync -a --checksum --delete $(BIST_SOURCES) $(BIST)/
+	cd $(BIST) && for patch in $(BIST_PATCHES); do patch -p1 --quiet --no-backup-if-mismatch < $$patch || exit 1; done
+	cd $(BIST) && python3 model/gen_cases.py > /dev/null
+	if [ -f bist/signoff.csv ]; then cp bist/signoff.csv $(BIST)/runs/signoff.csv; fi
+	echo 'RELEASE := 3.1' > $@
+
+# Release 3.1's committed abstract and timing models
+release-views-3.1: bist-views
+	mkdir -p views/3.1
+	cp $(addprefix $(BIST)/build/npd/views/npd,.lef _slow.lib _fast.lib) views/3.1/
+
+# Release 3.1's spare table, with each register class's distance to its
+# nearest group and each spare flop's clock leaf
+spares-3.1: bist-final
+	python3 scripts/spare_list.py $(BIST)/build/npd/final/spares.tsv doc/spares-3.1.rst \
+	  --netlist $(BIST)/build/npd/final/npd.v --def $(BIST)/build/npd/final/npd.def \
+	  --distance-limit 250 --free-clock
+
+bist-%: $(BIST)/release.mk
+	$(MAKE) --no-print-directory -C $(BIST) $*
 endif
 
 clean:

@@ -394,3 +394,201 @@ Minimum reset length     4 ``clk_cfg`` cycles (64 ns)   Unchanged
 
 The clock insertion and the supply feed points of the new die are given in
 the integration notes, section 16.
+
+11 Changes in release 3.1
+=========================
+
+Release 3.1 is release 3.0 with a built-in self-test of the eight SRAM macros,
+started and read over AXI4-Lite. The ports, their positions and their timing
+are those of release 3.0, and every report word of a window is the same bit for
+bit. The register map gains five registers, and ``ID`` reads 0x4E504433.
+
+11.1 Register map
+-----------------
+
+The new and changed registers are listed in the following table. All other
+registers, fields and reset values are those of section 4.
+
+=================  ===============  ======  ===========================================================  ==========
+Offset             Name             Access  Bits                                                         Reset
+=================  ===============  ======  ===========================================================  ==========
+0x000              ID               RO      31:0 = 0x4E504433                                            0x4E504433
+0x010              TEST_CMD         WO      0 START (a write of 1 requests a self-test), reads 0          0
+0x014              TEST_STATUS      mixed   0 BUSY (RO), 1 DONE (RO), 2 PASS (RO), 3 START_PENDING       0
+                                            (RO), 4 REFUSED (W1C), 5 ABORTED (W1C), 15:8 FAIL (RO)
+0x018              TEST_RECORD      RO      8:0 ADDRESS, 12:10 ELEMENT, 13 BACKGROUND, 20:16 BIT,         0
+                                            26:24 MACRO
+0x01C              TEST_CHECK       RW      0 ENABLE, 6:4 MACRO, 10:8 ELEMENT, 12 BACKGROUND              0
+0x020              TEST_CHECK_AT    RW      8:0 ADDRESS, 20:16 BIT                                        0
+=================  ===============  ======  ===========================================================  ==========
+
+``BUSY``, ``DONE``, ``PASS``, ``FAIL`` and ``TEST_RECORD`` are levels of the
+core domain, read as they stand. ``START_PENDING``, ``REFUSED``, ``ABORTED``
+and the check registers belong to the register file. Write strobes apply per
+byte, as for every register.
+
+The macros are numbered as in the following table. ``FAIL`` bit 8 + m and the
+record's ``MACRO`` field use these numbers.
+
+======  ====================  ==========  =====================================
+Number  Instance              Type        Ports tested
+======  ====================  ==========  =====================================
+0       ``u_bgbuf_p0_l0``     Single-port A, read and write
+1       ``u_bgbuf_p0_l1``     Single-port A, read and write
+2       ``u_bgbuf_p1_l0``     Single-port A, read and write
+3       ``u_bgbuf_p1_l1``     Single-port A, read and write
+4       ``u_accbank_l0_h1``   Two-port    A read, B write
+5       ``u_accbank_l0_h6``   Two-port    A read, B write
+6       ``u_accbank_l1_h1``   Two-port    A read, B write
+7       ``u_accbank_l1_h6``   Two-port    A read, B write
+======  ====================  ==========  =====================================
+
+11.2 Algorithm
+--------------
+
+Each macro is tested over all 512 words with March C-, first with the solid
+background and then with the checkerboard. The elements are numbered as in
+the following table. An element of any order runs up, from address 0 to 511.
+
+=======  =========  ==========  ===========================
+Element  Order      Operations  Cycles a background
+=======  =========  ==========  ===========================
+0        any        w0          512
+1        up         r0, w1      1,024 (single-port), 513
+2        up         r1, w0      1,024 (single-port), 513
+3        down       r0, w1      1,024 (single-port), 513
+4        down       r1, w0      1,024 (single-port), 513
+5        any        r0          512
+=======  =========  ==========  ===========================
+
+The value v of an operation (0 or 1) is written into every bit with the solid
+background (``BACKGROUND`` 0). With the checkerboard (``BACKGROUND`` 1), bit i
+of the word at address a takes v XOR (i mod 2) XOR (a mod 2), so that w0
+writes 0xAAAAAAAA at even addresses and 0x55555555 at odd ones. A read
+expects the word that the same rule gives.
+
+A single-port macro reads and then writes each address of a read-write
+element in two cycles. A two-port macro reads on port A and writes on port
+B, the ports that the function uses. Inside a read-write element, port A
+reads address a in the cycle in which port B writes the address read one
+cycle earlier (a - 1 going up, a + 1 going down), so that every address is
+read before it is written and the two ports work at once as they do in the
+function. Port A's writes and port B's reads are unused by the function and
+are not tested, nor is the bit mask, which the self-test holds at all ones.
+
+11.3 Schedule and time
+----------------------
+
+Single-port macro m and two-port macro 4 + m are tested at the same time,
+in four steps from m = 0 to 3. Each step takes 10,240 cycles of ``clk_core``,
+the single-port macro's time, and the two-port macro, which takes 6,152
+cycles, then stays idle until the step ends. The test takes 40,960 access
+cycles, and at most 16 cycles more to enter and leave the test, so
+``DONE`` rises at most 40,976 cycles of ``clk_core`` after the core takes the
+start, which is 2 to 4 cycles after the write of ``TEST_CMD`` (0.33 ms at
+125 MHz). While it runs the block draws the supply current given in the
+integration notes.
+
+11.4 Start, refusal and results
+-------------------------------
+
+A write of 1 to ``TEST_CMD.START`` is performed at once (it is not held off
+as a ``CMD`` write is). It starts a test only when all of the following hold
+at the write's clock edge, and otherwise sets ``REFUSED`` and starts nothing:
+
+- ``CTRL.ENABLE`` is 0.
+- ``STATUS.BUSY`` is 0, so no window, search or report word is in progress.
+- The core is out of reset.
+- ``TEST_STATUS.BUSY`` and ``START_PENDING`` are 0, so no test is running or
+  about to run. A second start during a test is therefore refused.
+
+``START_PENDING`` is 1 from an accepted write until the core takes the start.
+When it takes the start, the core clears ``DONE``, ``PASS``, ``FAIL`` and
+``TEST_RECORD`` and sets ``BUSY``. While ``BUSY`` is 1, ``replay_ready`` stays
+low and the report port sends nothing. ``CTRL.ENABLE`` may be written to 1
+during a test, and the replay input then follows it once ``BUSY`` has fallen.
+
+A read that finds a word other than the one expected is a fail. ``FAIL`` bit
+8 + m is set by every fail of macro m. The first fail of the test is recorded
+in ``TEST_RECORD``: the macro, the element and address of the read, the
+background and the lowest failing bit. Where fails of several macros come in
+the same cycle, the lowest macro number is recorded. A later fail changes no
+field of the record. At the end ``DONE`` is set and ``PASS`` is 1 if ``FAIL`` is
+0. ``BUSY`` falls in the same cycle in which ``DONE`` rises. The results are
+stable from then until the next start or core reset, which clears them.
+``TEST_RECORD`` reads 0 when ``FAIL`` is 0.
+
+After a test the macros hold test patterns. This changes no report word: each
+accumulator's first write in a window stores and does not add, and every
+beam-group word is written before it is read.
+
+11.5 Check mode
+---------------
+
+``TEST_CHECK.ENABLE`` makes the self-test treat one bit of one read as wrong:
+bit ``TEST_CHECK_AT.BIT`` of the word that macro ``MACRO`` reads at address
+``TEST_CHECK_AT.ADDRESS`` in element ``ELEMENT`` with background
+``BACKGROUND``. The expected value of that bit is inverted, so a fault-free
+macro fails there once. The test then ends with ``PASS`` 0, ``FAIL`` holding
+bit 8 + ``MACRO`` alone, and ``TEST_RECORD`` holding exactly the chosen macro,
+element, address, background and bit. An element without a read (0, 6 or 7)
+matches no read, and the test passes. The check registers are taken by the
+core when it takes the start, so a write during a test applies to the next
+one. A real fault that comes before the chosen read is recorded in its place.
+
+11.6 Resets and order
+---------------------
+
+The outcome of each reset and of each meeting of events on the self-test is
+given in the following table.
+
+=========================================================  ================================================================
+Case                                                       Outcome
+=========================================================  ================================================================
+Core reset while a test runs or a start is pending         The test stops, every macro returns to the function, and the
+                                                           results are cleared. ``ABORTED`` is set when the register file
+                                                           sees the core's synchronized reset asserted while ``BUSY`` or
+                                                           ``START_PENDING`` was 1.
+Register-file reset while a test runs                      The test runs to its end with the check settings it took at the
+                                                           start. The registers return to their defaults, ``REFUSED`` and
+                                                           ``ABORTED`` among them. The results stay readable.
+``TEST_CMD`` write in the first cycle after either reset   Performed normally, and accepted if the conditions of section
+                                                           11.4 hold.
+``TEST_CMD`` write while the core is in reset              Refused.
+Refusal or abort and a W1C of its bit, same edge           The bit stays set (the event wins).
+``CMD.ABORT`` during a test                                No effect on the test.
+``TEST_STATUS`` or ``TEST_RECORD`` read during a test      Returns the levels as they stand. ``FAIL`` and the record can
+                                                           change until ``DONE`` is set.
+=========================================================  ================================================================
+
+11.7 Power-up and wafer-sort procedures
+---------------------------------------
+
+Software runs the self-test after both resets have ended and before it
+writes ``CTRL.ENABLE`` to 1. At power-up the following steps are taken.
+
+1. Write 0 to ``TEST_CHECK``.
+2. Write 1 to ``TEST_CMD`` and read ``TEST_STATUS``. ``REFUSED`` 1 means that
+   a condition of section 11.4 did not hold.
+3. Poll ``TEST_STATUS`` until ``DONE`` is 1, and give up after 0.4 ms.
+4. With ``PASS`` 1 the macros are good. Otherwise ``FAIL`` and ``TEST_RECORD``
+   name the first fail, and the block must not be enabled.
+
+The check mode proves the comparator, the fail path, the sequence and every
+field of the record before a pass is trusted. At wafer sort, and at power-up
+where time allows, the following steps come before the plain test.
+
+1. Write ``TEST_CHECK`` with ``ENABLE`` 1, a macro, a read element (1 to 5)
+   and a background, and ``TEST_CHECK_AT`` with an address and a bit.
+2. Start the test and wait for ``DONE`` as above.
+3. Expect ``PASS`` 0, ``FAIL`` with the chosen macro's bit alone, and
+   ``TEST_RECORD`` equal to the chosen fields. Anything else is a fault of the
+   self-test logic or of a macro.
+4. Repeat with other targets (a single-port and a two-port macro, a down
+   element, the checkerboard and a high address cover the sequence), then
+   write 0 to ``TEST_CHECK`` and run the plain test.
+
+Each test takes 0.33 ms, so a wafer-sort program of two checks and the plain
+test takes about 1 ms. The self-test does not test the macros' bit mask,
+port A's writes and port B's reads of the two-port macros, or the
+logic around the macros, which scan covers.

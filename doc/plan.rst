@@ -1342,3 +1342,108 @@ farthest. The spare table with each class's distance is ``doc/spares-3.0.rst``
 250 um. On run 33's layout, before the last two groups, the register file,
 its reset synchronizer and the lane registers in the pocket lay 299 to
 370 um from a group.
+
+13 Release 3.1: memory self-test
+================================
+
+13.1 Release
+------------
+
+Release 3.1 is release 3.0 with a built-in self-test of the eight SRAM
+macros, started and read over AXI4-Lite, for the memory test at wafer sort
+and at power-up. It is a drop-in for release 3.0: the outline, keep-out,
+macro places and orientations, pins, pin positions and layers are the same,
+and ``make bist-pin-check`` holds the final DEF and the abstract to release
+3.0's. The detections at the ports are bit for bit those of release 3.0.
+The register map gains the self-test registers and ``ID`` reads 0x4E504433
+(interface, section 11). The sign-off level is ``npd_125_bist``, with the
+limits of ``npd_125_compact``. Make builds it in a copy of its own with
+release 2.1's patches and ``bist/rtl.patch`` and ``bist/bench.patch``
+(``make bist-TARGET``).
+
+13.2 Controller and collars
+---------------------------
+
+The self-test has two parts, listed in the following table.
+
+=====================  ====================  ===========================================  =========================================
+Part                   Module                Place                                        Function
+=====================  ====================  ===========================================  =========================================
+Controller             ``npd_mbist``         Band, beside the sequencer                   Start and refusal handshake with the
+                                                                                          register file, two march engines (one
+                                                                                          for the single-port and one for the
+                                                                                          two-port macros), fail collection and
+                                                                                          first-fail record, check mode
+Collar, one a macro    ``npd_mbist_collar``  Inside ``npd_sram_sp`` and ``npd_sram_tp``,  Registers the engine's step, drives the
+                                             at the macro's pin edge                      macro's BIST pins, compares the read
+                                                                                          register with the expected word, returns
+                                                                                          a fail bit and the lowest failing bit
+=====================  ====================  ===========================================  =========================================
+
+The access path is the macros' own BIST pins, selected by ``BIST_EN`` inside
+the macro, so no logic is added on the functional address, data or enable
+nets. Each ``BIST_CLK`` pin is tied to the net of its port's clock pin, so the
+macro's clock select changes no timing, and ``BIST_BM`` is tied to all ones.
+Each engine sends a step to its four collars: the read and write strobes, the
+read and write addresses and the two values v, with a select bit for each
+collar. The collar registers the step and drives the BIST pins from those
+flops. A write word is built in the collar from two bits, the even and the odd
+bits of the word, so the step needs few wires.
+
+A read issued at clock edge t appears at the macro's output after t and is
+taken by the bank's existing read register at t + 1, whose gate is open while
+the test runs. The collar compares that register with the expected word in
+the next cycle and registers the fail bit and the lowest failing bit at
+t + 2. The data pins keep their single load and no logic between (section
+10.5). The controller registers the collars' fail bits at t + 3, with the
+step's element, address and background delayed to match, and keeps the
+first fail.
+
+13.3 Mode changes
+-----------------
+
+A write of ``TEST_CMD.START`` is judged in the register file (interface,
+section 11.4). An accepted start flips a toggle that the core's copy turns
+into a start, in the way of ``CMD`` (section 6 of the architecture's clocking,
+kept in section 11.3), so a reset of either side neither repeats nor invents
+a start. The register file keeps a copy of the core's ``BUSY`` level, taken
+while the core is out of reset, and sets ``ABORTED`` when it sees the core's
+synchronized reset asserted while that copy or ``START_PENDING`` is 1.
+
+While the test runs the sequencer sees ``ENABLE`` as 0, so ``replay_ready``
+stays low and no window starts, and the report port has nothing to send. The
+core is idle when the start is taken (``STATUS.BUSY`` 0 and ``ENABLE`` 0 at the
+write), so no functional memory enable is high while a macro's ``BIST_EN`` is
+high. An RTL assertion checks this at every macro.
+
+``BIST_EN`` of every macro rises after the start is taken and falls after the
+last access. It changes only with the functional and the BIST memory enables
+low, and an idle cycle separates it from the first and the last BIST access
+(design review, B4): the collar raises ``BIST_EN`` at edge s, the engines
+issue their first access at edge s + 2 at the earliest, and ``BIST_EN`` falls
+two edges after the last access. It is the collar's flop gated with
+``scan_mode``, so it is low whenever ``scan_mode`` is high and scan sees the
+macros as in release 3.0. A core reset clears it at once.
+
+13.4 BIST_EN timing
+-------------------
+
+The kit's Liberty gives ``BIST_EN`` no timing check, though in the kit's model
+it selects the macro's clock and every input. Its pins therefore get a
+maximum delay in the constraints, from the collar's flop to the pin, of one
+clock period less the macro's setup on its address pins and the clock
+uncertainty, so that the select has settled before the edge that follows the
+idle cycle. The bound and its reason stand in
+``constraints/npd_125_func.sdc``.
+
+13.5 Clock gate
+---------------
+
+The controller's engines and record and the collars run on ``clk_core``
+behind a gate of their own, ``u_mbist.u_clock_gate``, at the root of its
+branch. It is open while the test runs, while ``scan_en`` is 1 and while the
+core's synchronized reset is asserted, as every gate is (section 11.3), so
+that a reset reaches every self-test flop, ``BIST_EN`` among them, from any
+start state (design review, B3). The start toggle's copy and the run flag stay
+on the free clock. The read registers' gates are also open while the test
+runs.

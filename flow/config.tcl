@@ -143,6 +143,8 @@ set spare_mix {
 # register if set
 set spare_extra        {}
 set spare_report_group 0
+# Spare flops on any clk_core leaf, or on ungated leaves alone
+set spare_free_clock   0
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -219,4 +221,9 @@ if {[info exists ::env(NPD_GRADE)]} {
 # An outline of its own for a derivative follows the grade's settings.
 if {[info exists ::env(NPD_OUTLINE)]} {
   source flow/config_$::env(NPD_OUTLINE).tcl
+}
+
+# A variant's settings, such as the self-test's, come last.
+if {[info exists ::env(NPD_VARIANT)]} {
+  source flow/config_$::env(NPD_VARIANT).tcl
 }

@@ -50,9 +50,16 @@ proc word {value} {
   return "{$value}"
 }
 
+# Bounds on pins inside the block hold for its own layout alone; the top
+# level sees its Liberty, which has no such pins.
 proc emit {command args} {
+  if {[string match {*\[get_pins *} $args]} {
+    incr ::internal
+    return
+  }
   lappend ::lines [join [concat $command [lmap value $args { word $value }]] " "]
 }
+set internal 0
 
 foreach query {get_ports get_clocks get_pins get_cells all_inputs all_outputs all_clocks} {
   proc $query {args} "return \"\\\[\[join \[concat [list $query] \[lmap value \$args { word \$value }\]\] { }\]\\\]\""
@@ -68,9 +75,13 @@ foreach command {create_clock create_generated_clock set_clock_uncertainty set_c
 # not needed here.
 rename source tcl_source
 proc source {path} {
-  if {[file tail $path] ne "sdc.tcl"} {
+  if {[file tail $path] eq "sdc.tcl"} {
+    return
+  }
+  if {![string match constraints/*.sdc $path]} {
     error "handoff_sdc: the block's constraints source $path"
   }
+  uplevel #0 [list tcl_source $path]
 }
 
 proc at_mean_arrival {clock} {
@@ -130,4 +141,5 @@ foreach clock {clk_core clk_cfg} {
 puts $target "# Input delays add the insertion to the block's budget, output delays take it off."
 puts $target [join $lines \n]
 close $target
-puts "handoff_sdc: $budgets port budgets written as delays from the clock pins"
+puts "handoff_sdc: $budgets port budgets written as delays from the clock pins,\
+  $internal bounds inside the block left out"

@@ -57,12 +57,17 @@ module power_window_tb;
   int    count  = 0;
   int    summaries = 0;
   bit    open   = 1'b0;
+  bit    opening = 1'b0;
+  longint from_ps = 0;
+  longint to_ps   = 0;
 
   initial begin
     void'($value$plusargs("power_phase=%s", phase));
     void'($value$plusargs("power_window=%d", window));
     void'($value$plusargs("power_beats=%d", beats));
     void'($value$plusargs("power_saif=%s", saif));
+    void'($value$plusargs("power_from_ps=%d", from_ps));
+    void'($value$plusargs("power_to_ps=%d", to_ps));
     $dumpfile(saif);
     if (phase == "whole") begin
       open = 1'b1;
@@ -83,6 +88,16 @@ module power_window_tb;
     $display("POWER end_ps %0d cycle %0d", longint'($realtime * 1000.0), bench.cycle);
     $finish;
   endtask
+
+  // A timed window between two instants of a run, such as a self-test
+  always @(posedge bench.clk_core) begin
+    if (phase == "timed" && !opening && longint'($realtime * 1000.0) >= from_ps) begin
+      opening = 1'b1;
+      fork start_window(); join_none
+    end
+    if (phase == "timed" && open && longint'($realtime * 1000.0) >= to_ps)
+      fork end_window(); join_none
+  end
 
   // Outputs are random until the reset has acted
   always @(posedge bench.clk_core) begin
@@ -260,10 +275,11 @@ def simulate_window(binary, build, out, window):
     name = window["name"]
     raw = os.path.join(out, "sim", name + ".raw.saif")
     log = os.path.join(out, "sim", name + ".log")
-    command = [binary, "+test=workload", "+period_ns=%g" % PERIOD_NS,
+    command = [binary, *window.get("plusargs", ["+test=workload"]), "+period_ns=%g" % PERIOD_NS,
                "+cases=" + os.path.join(build, "tests", "cases"),
                "+power_phase=" + window["phase"], "+power_window=%d" % window["index"],
                "+power_beats=%d" % window["beats"], "+power_saif=" + raw,
+               "+power_from_ps=%d" % window.get("from_ps", 0), "+power_to_ps=%d" % window.get("to_ps", 0),
                "+verilator+rand+reset+2", "+verilator+seed+1"]
     started = time.time()
     code = run(command, log)
@@ -284,6 +300,22 @@ def simulate_window(binary, build, out, window):
 
 NET_LINE = re.compile(r"\((\S+) \(T0 (\d+)\) \(T1 (\d+)\) \(TZ (\d+)\) \(TX (\d+)\)")
 FREE_TREE = re.compile(r"\s*\(INSTANCE (clkbuf_\w+_(clk_core|sram_clock|clk_cfg))$")
+
+
+def selftest_instants(binary, build, out, plusargs):
+    """Start and done of the self-test in a bench run, from the figures that
+    the run prints."""
+    log = os.path.join(out, "sim", "selftest_instants.log")
+    command = [binary, *plusargs, "+period_ns=%g" % PERIOD_NS, "+cases=" + os.path.join(build, "tests", "cases"),
+               "+power_phase=none", "+power_saif=" + os.path.join(out, "sim", "none.saif"),
+               "+verilator+rand+reset+2", "+verilator+seed+1"]
+    code = run(command, log)
+    text = open(log).read()
+    start = re.findall(r"^FIGURE mbist_start_ns (\d+(?:\.\d+)?)", text, re.M)
+    end = re.findall(r"^FIGURE mbist_end_ns (\d+(?:\.\d+)?)", text, re.M)
+    if code != 0 or "BENCH PASS" not in text or len(start) != 1 or len(end) != 1:
+        fail("the self-test run %s gave no single start and done, see %s" % (" ".join(plusargs), log))
+    return round(float(start[0]) * 1000), round(float(end[0]) * 1000)
 
 
 def fix_saif(raw, saif, start_ps, end_ps):
@@ -379,6 +411,7 @@ GROUPS = [
     ("banks and read registers", ("bgbuf macros", "bgbuf read registers",
                                   "accbank macros", "accbank read registers")),
     ("control and report", ("u_sequencer", "u_hop_gen", "u_report", "u_regs")),
+    ("self-test", ("u_mbist", "memory collars")),
     ("clock network", ("clock tree buffers", "clock gates")),
     ("others", ("scan lockups", "others")),
 ]
@@ -476,6 +509,9 @@ def report(windows, signoff_mw):
             reps, ACCUMULATION_CYCLES_PER_REPETITION * reps, SEARCH_CYCLES, mix))
 
     for w in windows:
+        if w["phase"] == "timed":
+            print("%s %.2f mW over %.0f cycles" % (w["name"], w["total_mw"], w["cycles"]))
+    for w in windows:
         if w["phase"] == "whole":
             print("whole workload %.3f mW over %.0f cycles" % (w["total_mw"], w["cycles"]))
             if signoff_mw:
@@ -504,6 +540,8 @@ def main():
     parser.add_argument("--no-whole", action="store_true", help="leave out the whole-workload window")
     parser.add_argument("--mix-limit", type=float,
                         help="fail when the %d-repetition mix draws more, mW" % MIX_REPETITIONS)
+    parser.add_argument("--selftest", help="plusargs of the bench run whose self-test is measured too")
+    parser.add_argument("--selftest-limit", type=float, help="fail when the self-test draws more, mW")
     parser.add_argument("--report-only", action="store_true", help="tables from the last run's files")
     parser.add_argument("--reuse-saif", action="store_true",
                         help="keep the activity of windows that the last run left, simulate the rest")
@@ -540,6 +578,11 @@ def main():
                                 "beats": workload[index]["beats"]})
 
         binary = build_simulation(build, layout, out, args.threads)
+        if args.selftest:
+            plusargs = args.selftest.split()
+            start_ps, end_ps = selftest_instants(binary, build, out, plusargs)
+            windows.append({"name": "selftest", "phase": "timed", "index": 0, "beats": 0,
+                            "plusargs": plusargs, "from_ps": start_ps, "to_ps": end_ps})
         spef = typical_spef(layout, out)
         libraries = sram_libraries(out)
         kept = {}
@@ -580,6 +623,15 @@ def main():
                                                                                      args.mix_limit))
         print("phase_power: the %d-repetition mix draws %.2f mW, within %.2f mW" % (MIX_REPETITIONS, mix,
                                                                                    args.mix_limit))
+    if args.selftest_limit is not None:
+        chosen = [w for w in windows if w["phase"] == "timed"]
+        if not chosen:
+            fail("no self-test window, so its power is unknown")
+        if chosen[0]["total_mw"] > args.selftest_limit:
+            fail("the self-test draws %.2f mW, over the limit of %.2f mW" % (chosen[0]["total_mw"],
+                                                                             args.selftest_limit))
+        print("phase_power: the self-test draws %.2f mW, within %.2f mW" % (chosen[0]["total_mw"],
+                                                                           args.selftest_limit))
     return 0
 
 

@@ -149,13 +149,16 @@ def feed_points(supplies, die, pitch):
     return points
 
 
-def write_power(path, points, pitch):
+def write_power(path, points, pitch, workload=WORKLOAD, window=None):
     with open(path, "w") as out:
         out.write("# Written by scripts/pin_order.py from the final DEF; do not edit.\n")
         out.write("# Feed points where the top level's TopMetal2 straps, every "
                   f"{pitch:g} um per net, cross the block's TopMetal1 straps\n")
         out.write("[power]\n")
-        out.write(f'workload = "{WORKLOAD}"\n')
+        out.write(f'workload = "{workload}"\n')
+        if window:
+            out.write(f'from_ns = "{window[0]}"\n')
+            out.write(f'to_ns = "{window[1]}"\n')
         for net, net_points in points.items():
             out.write(f"sources.{net} = [\n")
             for layer, x, y in net_points:
@@ -171,6 +174,9 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--feed-pitch", type=float)
     parser.add_argument("--power-toml")
+    parser.add_argument("--workload", default=WORKLOAD, help="bench run whose activity gives the power")
+    parser.add_argument("--window", nargs=2, metavar=("FROM", "TO"),
+                        help="figures of that run that open and close the power window")
     args = parser.parse_args()
 
     die, pins, supplies, keepout = read_def(args.def_file)
@@ -194,7 +200,7 @@ def main():
             print(f"\n{net}: {len(net_points)} feed points on {len(rows)} TopMetal2 straps at y = "
                   + ", ".join(f"{row:.0f}" for row in rows) + " um")
         if args.power_toml:
-            write_power(args.power_toml, points, args.feed_pitch)
+            write_power(args.power_toml, points, args.feed_pitch, args.workload, args.window)
     return 0
 
 

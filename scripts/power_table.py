@@ -26,6 +26,8 @@ UNITS = [
     "u_timing_search",
     "u_report",
     "u_regs",
+    "u_mbist",
+    "memory collars",
     "bgbuf macros",
     "bgbuf read registers",
     "accbank macros",
@@ -36,7 +38,7 @@ UNITS = [
     "others",
 ]
 PLAIN_UNITS = {"u_replay_in", "u_combiner", "u_beam_transform", "u_corner_turn", "u_sequencer",
-               "u_hop_gen", "u_timing_search", "u_report", "u_regs"}
+               "u_hop_gen", "u_timing_search", "u_report", "u_regs", "u_mbist"}
 
 # Cells by the kit's names
 FLOP = re.compile(r"sg13g2_s?dfrbpq?_\d+$")
@@ -79,6 +81,8 @@ def unit_of(name, cell):
     if re.match(r"g_lane\[\d+\]$", head) and name.split(".")[1] == "u_lane":
         return "u_lane"
     bank = re.match(r"u_(bgbuf|accbank)_\w+$", head)
+    if bank and name.split(".")[1].startswith("u_collar"):
+        return "memory collars"
     if bank:
         kind = "macros" if MACRO.match(cell) else "read registers"
         return "%s %s" % (bank.group(1), kind)

@@ -593,6 +593,18 @@ def move_report_register(text, context):
                        text, count=1)
 
 
+def gate_spare_flop(text, context):
+    """The first spare flop's clock taken from a clock gate's output."""
+    if not context.get("free_clock"):
+        return None
+    gate = re.search(r"sg13g2_slgcp_\w+ \S+\s*\(.*?\.GCLK\((\S+?) ?\)", text, re.S)
+    flop = re.search(r"(sg13g2_dfrbpq_\w+ (spare_\S+)\s*\(.*?\.CLK\()(\S+?)( ?\))", text, re.S)
+    if not gate or not flop:
+        return None
+    context["expected"] = "spare flop %s hangs behind clock gate" % flop.group(2)
+    return text[:flop.start(3)] + gate.group(1) + " " + text[flop.end(3):]
+
+
 FAULTS = {
     "spare list missing": ("spares", "No such file", lambda text, context: MISSING),
     "final DEF missing": ("def_file", "No such file", lambda text, context: MISSING),
@@ -604,6 +616,7 @@ FAULTS = {
     "final DEF cut short": ("def_file", "no complete COMPONENTS", lambda text, context: text[
         :text.index("\nEND COMPONENTS")] if "\nEND COMPONENTS" in text else None),
     "report register out of reach": ("def_file", None, move_report_register),
+    "spare flop behind a gate": ("netlist", None, gate_spare_flop),
 }
 
 
@@ -620,7 +633,7 @@ def fault_test(args):
         if faults:
             print("the unbroken inputs fail (%s), so no fault can be judged" % faults[0])
             return 1
-        context = dict(record, limit=args.distance_limit)
+        context = dict(record, limit=args.distance_limit, free_clock=args.free_clock)
 
         caught = 0
         applied = 0
@@ -676,6 +689,8 @@ def main():
     parser.add_argument("--def", dest="def_file", help="final DEF, for the register classes' distances")
     parser.add_argument("--distance-limit", type=float,
                         help="um from every class's farthest register to its nearest group")
+    parser.add_argument("--free-clock", action="store_true",
+                        help="every spare flop must hang on an ungated leaf")
     parser.add_argument("--fault-test", action="store_true",
                         help="run damaged copies of the inputs, each of which must fail")
     args = parser.parse_args()
@@ -803,6 +818,9 @@ def write_tables(args, record=None):
 
     # Register classes against the groups
     faults = []
+    if args.free_clock:
+        faults += ["spare flop %s hangs behind clock gate %s, not on the free-running clock" % (line[0], line[3])
+                   for line in flop_rows if line[3] != "none"]
     rows = []
     if args.def_file:
         registers, die, dbu = read_registers(args.def_file, netlist, masters)
@@ -812,7 +830,7 @@ def write_tables(args, record=None):
             record.update(registers=registers, classes=classes, boxes=boxes, die=die, dbu=dbu)
         limit = args.distance_limit
         if limit is not None:
-            faults = ["%s: %s lies %.1f um from its nearest group %s, beyond %g um"
+            faults += ["%s: %s lies %.1f um from its nearest group %s, beyond %g um"
                       % (label, name, farthest, group, limit)
                       for label, count, farthest, mean, group, name in rows if farthest > limit]
         out += ["Every register that a metal fix may touch is counted in one class of the following table.",
