@@ -181,12 +181,12 @@ proc free_spare_flops {} {
 }
 
 # Each spare flop on the nearest leaf net of the clk_core tree, gated or
-# not (or ungated alone with spare_free_clock), of the right polarity, that
-# drives fewer pins than the library's fanout limit. A leaf takes one
+# not, of the right polarity, that drives fewer pins than the library's
+# fanout limit. A leaf takes one
 # spare flop at most, since a second long wire on it made its registers
 # 0.4 ns late.
 proc hang_spare_flops {terms} {
-  global clock_fanout_limit spare_free_clock
+  global clock_fanout_limit
   set block [ord::get_db_block]
   set level [list [list [[$block findBTerm clk_core] getNet] 0]]
   set leaves {}
@@ -208,9 +208,7 @@ proc hang_spare_flops {terms} {
         } elseif {[string match sg13g2_inv_* $master]} {
           lappend next [list [[$inst findITerm Y] getNet] [expr {!$inverted}]]
         } elseif {[string match sg13g2_slgcp_* $master] && [[$term getMTerm] getName] eq "CLK"} {
-          if {!$spare_free_clock} {
-            lappend next [list [[$inst findITerm GCLK] getNet] $inverted]
-          }
+          lappend next [list [[$inst findITerm GCLK] getNet] $inverted]
         } elseif {[string match *df* $master]} {
           incr flops
         }
