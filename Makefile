@@ -84,7 +84,7 @@ export NPD_BUILD := $(BUILD)
         release-views-2.1 spares-2.1 signoff-2.0 base-check-2.0 signoff-2.1 base-check-2.1 \
         release-views-3.0 base-check-3.0 spares-3.0 spare-check drop-share drop-share-faults \
         signoff-3.0 release-views-3.1 spares-3.1 selftest-power selftest-power-faults pin-check pin-check-faults \
-        mbist-faults spare-check-faults pin-check-place
+        mbist-faults spare-check-faults pin-check-place power-sources-selftest
 
 all: place
 
@@ -146,7 +146,8 @@ $(BUILD)/pdn/npd.odb: $(BUILD)/pdn/inputs.sha256
 place: $(BUILD)/place/npd.def
 
 $(BUILD)/place/inputs.sha256: FORCE | $(BUILD)/pdn/npd.odb
-	$(call stamp,$@,$(FLOW_COMMON) flow/scan.tcl flow/spares.tcl flow/read_flops.tcl flow/place.tcl $(SDC_FUNC) \
+	$(call stamp,$@,$(FLOW_COMMON) flow/scan.tcl flow/spares.tcl flow/read_flops.tcl flow/collars.tcl flow/place.tcl \
+	  $(SDC_FUNC) \
 	  $(SDC_SHIFT) $(BUILD)/pdn/npd.odb)
 
 $(BUILD)/place/npd.odb $(BUILD)/place/npd.def &: $(BUILD)/place/inputs.sha256
@@ -593,6 +594,12 @@ drain:
 gate-check:
 	bash tb/run_gate_check.sh
 
+# The self-test on macro models with injected faults: each fault must fail
+# with its macro and the address of the first failing read, and the
+# fault-free run must pass (release 3.1)
+mbist-faults:
+	python3 tests/mbist/run_faults.py
+
 # Typical power of the workload's accumulation and search phases on the final
 # layout, and the window energy against the repetition count. The 32-repetition
 # mix must draw a fifth less than release 2.0's 33.08 mW (run 23).
@@ -680,6 +687,14 @@ POWER_TOML ?= signoff/npd_power.toml
 power-sources: final
 	python3 scripts/pin_order.py --feed-pitch 200 --power-toml $(POWER_TOML) \
 	  $(BUILD)/final/npd.def > /dev/null
+
+# The same feed points for the self-test's power run (release 3.1), whose
+# window is the power-up self-test of the bench's gaps run
+SELFTEST_WORKLOAD := test=gaps,seed=2
+
+power-sources-selftest: final
+	python3 scripts/pin_order.py --feed-pitch 200 --power-toml signoff/npd_power_selftest.toml \
+	  --workload $(SELFTEST_WORKLOAD) --window mbist_start_ns mbist_end_ns $(BUILD)/final/npd.def > /dev/null
 
 # Timing, limits and clocks of the final layout alone, between layouts
 signoff-timing: final

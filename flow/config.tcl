@@ -122,6 +122,9 @@ set wns_limit         -0.44
 # Bank read registers stay where the placer puts them unless a gap from the
 # macro edge is given.
 set read_flop_gap     ""
+# Self-test pin registers (release 3.1) beside the BIST pins that they
+# drive, at this gap outside the macro, if set
+set collar_gap        ""
 
 # Spare cells, about 1% of the logic cells, in groups on a grid over the
 # logic band
@@ -143,7 +146,8 @@ set spare_mix {
 # register if set
 set spare_extra        {}
 set spare_report_group 0
-# Spare flops on any clk_core leaf, or on ungated leaves alone
+# Spare flops hung on the nearest clk_core leaf after the tree is built,
+# gated or not, or left on the root net as sinks of the tree
 set spare_free_clock   0
 
 # ----------------------------------------------------------------------------

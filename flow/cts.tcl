@@ -123,13 +123,19 @@ foreach term $sram_pins {
 # ----------------------------------------------------------------------------
 # Register trees
 # ----------------------------------------------------------------------------
-set spare_flops [free_spare_flops]
+# Spare flops on the free-running clock stay on clk_core's root net, so that
+# the tree balances them with the registers.
+if {!$spare_free_clock} {
+  set spare_flops [free_spare_flops]
+}
 
 set start [clock seconds]
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
 puts "Cts: register trees in [expr {[clock seconds] - $start}] s"
 
-hang_spare_flops $spare_flops
+if {!$spare_free_clock} {
+  hang_spare_flops $spare_flops
+}
 
 # ----------------------------------------------------------------------------
 # Macro branch

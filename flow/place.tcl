@@ -15,11 +15,33 @@ set report $build_dir/$stage
 # Constraints
 # ----------------------------------------------------------------------------
 # A constraint that matches nothing is only a warning to the timer, so the
-# warnings of reading the file are counted.
+# warnings of reading the file are counted, but for the notices that the
+# tool's settings expect.
+proc sdc_warning_count {log} {
+  set count 0
+  foreach line [split $log \n] {
+    if {![string match *WARNING* $line]} {
+      continue
+    }
+    set expected 0
+    if {[info exists ::sdc_expected_notices]} {
+      foreach notice $::sdc_expected_notices {
+        if {[string match *$notice* $line]} {
+          set expected 1
+        }
+      }
+    }
+    if {!$expected} {
+      incr count
+    }
+  }
+  return $count
+}
+
 utl::teeStringBegin
 read_sdc $sdc_func
 set sdc_log [utl::teeStringEnd]
-set sdc_warnings [regexp -all {WARNING} $sdc_log]
+set sdc_warnings [sdc_warning_count $sdc_log]
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
   -clock $min_routing_layer-$max_routing_layer
@@ -52,6 +74,10 @@ puts "Place: second placement in [expr {[clock seconds] - $start}] s"
 
 if {$read_flop_gap ne ""} {
   place_read_flops $read_flop_gap
+}
+if {$collar_gap ne ""} {
+  source flow/collars.tcl
+  place_collars $collar_gap
 }
 place_spares $report/spares.tsv
 
@@ -96,7 +122,7 @@ set_mode shift
 utl::teeStringBegin
 read_sdc $sdc_shift
 set shift_log [utl::teeStringEnd]
-incr sdc_warnings [regexp -all {WARNING} $shift_log]
+incr sdc_warnings [sdc_warning_count $shift_log]
 define_scene shift_slow -mode shift -liberty $slow_libs
 set shift_worst [report_mode shift shift_slow $report/timing_shift.txt]
 

@@ -30,9 +30,9 @@ EDGE_RULES = [("replay_", "west"), ("report_", "east"), ("s_axi_", "south"),
 # Settings
 # ----------------------------------------------------------------------------
 def settings_files(path):
-    """The flow's settings, then the grade's and the outline's that it sources."""
+    """The flow's settings, then the grade's, the outline's and the variant's that it sources."""
     paths = [path]
-    for variable in ("NPD_GRADE", "NPD_OUTLINE"):
+    for variable in ("NPD_GRADE", "NPD_OUTLINE", "NPD_VARIANT"):
         if variable in os.environ:
             paths.append(os.path.join(os.path.dirname(path), "config_%s.tcl" % os.environ[variable]))
     return paths

@@ -7,7 +7,11 @@ import argparse
 import re
 import sys
 
-CLASSES = ["bank reads", "transform", "ports", "clock gates", "others"]
+CLASSES = ["bank reads", "transform", "ports", "clock gates", "self-test", "others"]
+# A class that only a later release has is left out of the table where no
+# path belongs to it
+OPTIONAL = {"self-test"}
+SELF_TEST = re.compile(r"^u_mbist\.|\.u_collar\.|u_macro/[AB]_BIST_")
 LINE = re.compile(r"^(\S+) \([^)]*\)\s+(\S+) \([^)]*\)\s+(-?[0-9.]+)$")
 
 
@@ -20,6 +24,8 @@ def path_class(start, end):
         return "bank reads"
     if start.startswith("u_beam_transform.") or end.startswith("u_beam_transform."):
         return "transform"
+    if SELF_TEST.search(start) or SELF_TEST.search(end):
+        return "self-test"
     return "others"
 
 
@@ -56,6 +62,8 @@ def main():
     print(f"{'class':<12} {'endpoints':>9} {'worst ns':>9} {'failing':>8} {'within ' + str(args.margin):>11}  worst path")
     for name in CLASSES:
         paths = sorted(rows[name])
+        if not paths and name in OPTIONAL:
+            continue
         if not paths:
             print(f"{name:<12} {0:>9} {'n/a':>9} {0:>8} {0:>11}")
             continue

@@ -82,6 +82,18 @@ patch   = "lp/faults/report_word_gate_valid.patch"
 command = "bash tb/run_gate_check.sh"
 says    = "GATE FAIL u_report.u_word_gate"
 
+# Memory fault check: controller without the down elements of March C-
+[[fault]]
+patch   = "bist/faults/mbist_no_down_elements.patch"
+command = "make mbist-faults"
+says    = "MISS alias_below_sp"
+
+# Gate check: self-test gate closing one cycle before the test ends
+[[fault]]
+patch   = "bist/faults/mbist_gate_closes_early.patch"
+command = "bash tb/run_gate_check.sh"
+says    = "GATE FAIL u_mbist.u_clock_gate"
+
 # Abstract check: obstructions left over the keep-out
 [[fault]]
 patch   = "tests/faults/abstract_keepout_closed.patch"

@@ -1,7 +1,7 @@
 # Written by scripts/pin_order.py from the final DEF; do not edit.
 # Feed points where the top level's TopMetal2 straps, every 200 um per net, cross the block's TopMetal1 straps
 [power]
-workload = "test=axi,seed=5"
+workload = "test=gaps,seed=2"
 from_ns = "mbist_start_ns"
 to_ns = "mbist_end_ns"
 sources.VDD = [
