@@ -5,11 +5,12 @@ npd NPRACH beamspace detector: review
 1 Findings
 ==========
 
-The findings of six reviews of the plan are kept here. R and S come from
+The findings of seven reviews of the plan are kept here. R and S come from
 the two reviews of release 1.0, E from the review of the release 1.1 change,
 G from the review of the 125 MHz grade (release 2.0), P from the review of
-its power recovery (release 2.1) and C from the review of the compact
-derivative (release 3.0). Each comes with the case that fails, and the
+its power recovery (release 2.1), C from the review of the compact
+derivative (release 3.0) and B from the review of the memory self-test
+(release 3.1). Each comes with the case that fails, and the
 plan and the specification were fixed as stated. A finding is covered by a testbench run
 (``+test=NAME``), a unit test of the reference model (``model/test_model.py``)
 or a step of the flow. The findings are listed in the following table.
@@ -160,4 +161,37 @@ or a step of the flow. The findings are listed in the following table.
 |      | block's own. It is the chip's, shared with   |          | is kept, and the block holds at most 0.1% on | drop-share`` on its report (run 34)      |
 |      | the top level's grid.                        |          | each rail. The integration notes give the    |                                          |
 |      |                                              |          | feed points assumed.                         |                                          |
++------+----------------------------------------------+----------+----------------------------------------------+------------------------------------------+
+| B1   | March C- at one operation a cycle never      | medium   | In each read-write element of a two-port     | ``make mbist-faults``: a port-B write    |
+|      | reads port A while port B writes, which the  |          | macro, port A reads address a in the cycle   | that disturbs the same cycle's port-A    |
+|      | function does in every lane add. A port-B    |          | in which port B writes the address read one  | read, going up and going down, on macros |
+|      | write that disturbs a port-A read in the     |          | cycle earlier (interface, section 11.2).     | 7 and 4, each recorded with its macro    |
+|      | same column passes the self-test and         |          |                                              | and address                              |
+|      | corrupts accumulators in use.                |          |                                              |                                          |
++------+----------------------------------------------+----------+----------------------------------------------+------------------------------------------+
+| B2   | The check mode always failed at element 1,   | medium   | The check mode takes macro, element,         | Bench: check mode at a down element near |
+|      | address 0, solid background, so a controller |          | address, background and bit (``TEST_CHECK``, | address 511 in the checkerboard on       |
+|      | that skips the down elements or the          |          | ``TEST_CHECK_AT``). Refused and aborted are  | macros 2 and 5 (``+test=threshold``,     |
+|      | checkerboard, and stuck record fields, pass. |          | sticky bits of the register file.            | ``+test=ties``), resets in mid-test      |
+|      | The bench had no reset in mid-test, and an   |          |                                              | (``+test=resets``, ``+test=axi``);       |
+|      | aborted bit in the core's record could never |          |                                              | mutants over the new modules             |
+|      | read 1.                                      |          |                                              |                                          |
++------+----------------------------------------------+----------+----------------------------------------------+------------------------------------------+
+| B3   | The self-test gate was open only while the   | high     | The gate is also open while the core's       | The sign-off's gate-level runs from      |
+|      | test runs and in shift. From a random start  |          | synchronized reset is asserted, as every     | three random starts and all ones; ``make |
+|      | with the core in reset the gate stays shut,  |          | gate is (plan, section 13.5).                | gate-check`` (open in reset, never       |
+|      | a collar's ``BIST_EN`` flop can hold 1, and  |          |                                              | outside it on the workload)              |
+|      | that macro ignores the lanes.                |          |                                              |                                          |
++------+----------------------------------------------+----------+----------------------------------------------+------------------------------------------+
+| B4   | The kit's Liberty gives ``BIST_EN`` no       | medium   | ``BIST_EN`` changes only with the memory     | The bound on the ``BIST_EN`` pins at     |
+|      | timing check. Raised in the cycle of the     |          | enables low, with an idle cycle before the   | slow (sign-off's slack); the collar's    |
+|      | first w0, the macro can take its address or  |          | first and after the last BIST access, and    | assertion; the bench's self-test runs on |
+|      | write enable from the functional side at     |          | its pins have a maximum delay in the         | the final netlist                        |
+|      | that edge, so word 0 misses its w0.          |          | constraints.                                 |                                          |
++------+----------------------------------------------+----------+----------------------------------------------+------------------------------------------+
+| B5   | About 36 to 42 pJ an access gives about 4.9  | high     | A single-port and a two-port macro run at    | ``make selftest-power`` (the sign-off's  |
+|      | mW for a busy single-port bank and 9.8 mW    |          | once, in four steps, 40,965 cycles from      | power and drop on the self-test's        |
+|      | for a busy two-port bank. Eight banks in     |          | start to done; power and drop measured on a  | window), the phase power's self-test     |
+|      | lockstep draw about 39 mW in the macros      |          | self-test run.                               | window, ``FIGURE mbist_cycles``          |
+|      | alone.                                       |          |                                              |                                          |
 +------+----------------------------------------------+----------+----------------------------------------------+------------------------------------------+

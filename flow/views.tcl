@@ -31,10 +31,22 @@ set block [ord::get_db_block]
 # Constraints
 # ----------------------------------------------------------------------------
 # The models are written without the port drivers, which would count the
-# slow library's buffer into every arc of both views.
-set source [open $sdc_func]
-set lines  [lsearch -all -inline -not -regexp [split [read $source] \n] {^\s*set_driving_cell\s}]
-close $source
+# slow library's buffer into every arc of both views. A project constraints
+# file that another one sources is taken in line, so that its drivers go too.
+proc constraint_lines {path} {
+  set source [open $path]
+  set lines  {}
+  foreach line [split [read $source] \n] {
+    if {[regexp {^\s*source\s+(constraints/\S+\.sdc)\s*$} $line -> nested]} {
+      lappend lines {*}[constraint_lines $nested]
+    } else {
+      lappend lines $line
+    }
+  }
+  close $source
+  return $lines
+}
+set lines [lsearch -all -inline -not -regexp [constraint_lines $sdc_func] {^\s*set_driving_cell\s}]
 set model_sdc $report/${design}_model.sdc
 set target [open $model_sdc w]
 puts $target [join $lines \n]
