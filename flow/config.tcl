@@ -106,6 +106,9 @@ set strap_offset      25.0
 set sram_strap_width  2.0
 set sram_strap_pitch  30.0
 set sram_strap_offset 10.5
+# Short straps carried on as wires beyond the grid generator's end, as
+# {net x_um top_um}
+set rail_feeds        {}
 
 # ----------------------------------------------------------------------------
 # Placement

@@ -29,3 +29,18 @@ set utilization       0.67
 # The collars' pin registers one row beyond the read registers, which sit
 # 12 um from the macro
 set collar_gap        20.0
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+# West of the east column the VDD rails end 86 um beyond their last strap
+# (x = 1,476.44 um); the short VDD strap beside the column (x = 1,549.80 um)
+# stops at y = 212.31 um. Carried on to the column's top as a wire, it feeds
+# those rail ends from about 7 um away, and the supply pins stay release
+# 3.0's.
+# Its via stacks leave out the rows within 20 um of the lower channel, whose
+# wires they crowded at the mouth (4 GCell edges over capacity on global
+# routes).
+set rail_feeds {
+  {VDD 1549.80 932.02 {{175.12 291.32}}}
+}

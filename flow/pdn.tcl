@@ -73,6 +73,80 @@ if {[llength $column_macros] > 0} {
 pdngen
 
 # ----------------------------------------------------------------------------
+# Rail feeds
+# ----------------------------------------------------------------------------
+# A short strap that the grid generator ends below a row of rails is carried
+# on as a wire of the net, not as a pin, with the via stacks of its lower part
+# on every rail of its net that it crosses outside the gaps given. The rails
+# that end at a macro's halo then have a strap beside their ends, while the
+# block's supply pins and its abstract stay as they are. The via stacks block
+# Metal1 to Metal5, so they leave out the rows at a channel's mouth, through
+# which the channel's wires pass.
+proc extend_strap {net x top gaps} {
+  set block [ord::get_db_block]
+  set x     [ord::microns_to_dbu $x]
+  set top   [ord::microns_to_dbu $top]
+  set swire [lindex [[$block findNet $net] getSWires] 0]
+  set strap ""
+  set rails {}
+  foreach box [$swire getWires] {
+    if {[$box isVia]} {
+      continue
+    }
+    if {[[$box getTechLayer] getName] eq "TopMetal1" && ([$box xMin] + [$box xMax]) / 2 == $x} {
+      set strap $box
+    } elseif {[[$box getTechLayer] getName] eq "Metal1" && [$box getWireShapeType] eq "FOLLOWPIN"} {
+      lappend rails $box
+    }
+  }
+  if {$strap eq ""} {
+    error "Pdn: no $net strap at x = [ord::dbu_to_microns $x] um"
+  }
+  set stack {}
+  foreach box [$swire getWires] {
+    if {[$box isVia]} {
+      lassign [$box getViaXY] vx vy
+      if {$vx == $x && $vy > [$strap yMin] && $vy < [$strap yMax]} {
+        dict set stack [[$box getBlockVia] getName] [$box getBlockVia]
+      }
+    }
+  }
+  if {[dict size $stack] == 0} {
+    error "Pdn: the $net strap at x = [ord::dbu_to_microns $x] um has no via stack"
+  }
+  set bottom [$strap yMax]
+  odb::dbSBox_create $swire [$strap getTechLayer] [$strap xMin] [expr {$bottom - [$strap getDX] / 2}] \
+    [$strap xMax] $top STRIPE
+  set vias 0
+  foreach rail $rails {
+    set y [expr {([$rail yMin] + [$rail yMax]) / 2}]
+    if {$y <= $bottom || $y >= $top - [$strap getDX] / 2 || $x < [$rail xMin] || $x > [$rail xMax]} {
+      continue
+    }
+    set open 1
+    foreach gap $gaps {
+      lassign [lmap edge $gap {ord::microns_to_dbu $edge}] low high
+      if {$y >= $low && $y <= $high} {
+        set open 0
+      }
+    }
+    if {!$open} {
+      continue
+    }
+    dict for {name via} $stack {
+      odb::dbSBox_create $swire $via $x $y STRIPE
+    }
+    incr vias
+  }
+  puts "Pdn: $net strap at x = [ord::dbu_to_microns $x] um carried to y = [ord::dbu_to_microns $top] um,\
+    [dict size $stack] vias on each of $vias rails"
+}
+
+foreach feed $rail_feeds {
+  extend_strap {*}$feed
+}
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 check_power_grid -net VDD
