@@ -726,6 +726,13 @@ Release    Change                   Reason
            transform, corner turn,  beam-group writes dropped (section 11)
            hopping generator and
            timing search
+3.1        ``bist/rtl.patch``:      Memory self-test of the eight macros, its registers and
+           ``npd_mbist``,           the ``ID`` 0x4E504433 (section 13)
+           ``npd_mbist_collar``,
+           ``npd``, ``npd_pkg``,
+           ``npd_regs``,
+           ``npd_sram_sp``,
+           ``npd_sram_tp``
 =========  =======================  ==========================================================
 
 10 Release 2.0: the 125 MHz grade
@@ -1447,3 +1454,102 @@ that a reset reaches every self-test flop, ``BIST_EN`` among them, from any
 start state (design review, B3). The start toggle's copy and the run flag stay
 on the free clock. The read registers' gates are also open while the test
 runs.
+
+13.6 Algorithm and time
+-----------------------
+
+A background of March C- takes 512 cycles for each of the elements 0 and 5,
+and 1,024 (single-port) or 513 (two-port) for each of the four read-write
+elements. A single-port macro thus takes 2 x 5,120 = 10,240 cycles and a
+two-port macro 2 x 3,076 = 6,152. The four steps take 4 x 10,240 = 40,960
+access cycles. The core takes the start 2 cycles after the write of
+``TEST_CMD``, raises ``BIST_EN`` one cycle later, issues the first access two
+cycles after that, and sets ``DONE`` 40,965 cycles after taking the start, so
+the test ends 40,967 cycles after the write (0.33 ms). The bench reads
+``DONE`` in the first status read at most 16 cycles later and prints
+``FIGURE mbist_cycles`` from the write to that read (40,970 in its power-up
+test, ``+test=gaps``). One macro at a time would take 4 x (10,240 + 6,152) =
+65,568 cycles.
+
+13.7 Schedule, power and drop
+-----------------------------
+
+The first schedule of the plan's review, a single-port and a two-port macro
+at once in different strips, was measured on the self-test of the bench's
+power-up test and holds both bounds, as given in the following table
+(run 42). The power is the block's on the final layout, typical corner,
+8.00 ns, over the window from the start to ``DONE``.
+
+TABLE_SELFTEST
+
+A third macro at once would add about 4.9 mW (a single-port macro, from
+the kit's access energies) and leave the self-test's power at about
+SELFTEST_PLUS mW, over the accumulation phase's 26.12 mW (run 34), so two at
+once is the most that the power bound allows. The drop bound is not the
+binding one.
+
+13.8 Size and floorplan
+-----------------------
+
+The self-test adds 2,617 cells to release 3.0's 45,689 synthesized cells
+(first synthesis of release 3.1, ``make bist-synth``), given by unit in the
+following table. Each collar compares all 32 bits of its macro, so the beam-
+group read registers grow from 24 to 32 bits.
+
+=========================  =======  =====  ==========================================
+Unit                       Cells    Flops  Content
+=========================  =======  =====  ==========================================
+``u_mbist``                724      194    Start receiver, engines, record, check mode
+Collar, single-port bank   about    38     Pin registers, comparator, lowest failing
+                           225             bit, check bit copy
+Collar, two-port bank      about    38
+                           225
+``u_regs``                 +176     +27    Self-test registers
+Top level                  +43
+=========================  =======  =====  ==========================================
+
+The outline, keep-out, macros, pins, power grid and spare groups are release
+3.0's. The floorplanned utilization rises from 65.00% to 67.28% (cells
+739,261 um², macros 921,480 um², core less the keep-out 2,468,424 um²). The
+controller is placed by the placer beside the sequencer. Each collar's pin
+registers, the cells that drive the macro's BIST pins, are moved beside those
+pins one row beyond the read registers (20 um from the macro,
+``flow/collars.tcl``), so the beam-group banks' pin registers sit in the east
+column's channels. The comparators stay where the placer puts them, between
+the read registers and the controller. Pulled into a band along the pin
+edges, the comparators crowded the strips' edges and the channels' mouths on
+global routes (run 41).
+
+13.9 Timing and clock
+---------------------
+
+The self-test's paths are a class of their own in the path class table
+(``make bist-path-classes``), given with the other classes in the following
+table, placed on ideal clocks and after routing as extracted, at slow.
+
+TABLE_CLASSES
+
+The controller and the collars are registered at both ends of every path
+between them. Each collar keeps its own copy of the check bit, since a decode
+shared by all collars had crossed the die (-0.82 ns placed, run 41). The
+bound on the ``BIST_EN`` pins is met with BIST_EN_SLACK ns to spare at slow.
+
+The clock tree keeps release 3.0's settings. The spare flops now stay on
+``clk_core`` while the tree is built, as sinks of the tree (section 13.10),
+and the self-test's gated branch reaches all eight macros, so the tree is
+deeper: the mean insertion of ``clk_core`` at slow is 2.002 ns (release 3.0:
+1.658 ns) and its skew 0.173 ns (0.122 ns), with hold repaired at fast to
++0.084 ns (run 42). Hung on free leaves after the tree was built, the spare
+flops made their leaves up to 0.4 ns late (skew 0.455 ns, run 40).
+
+13.10 Spare cells
+-----------------
+
+The 45 groups keep release 3.0's places and mix. Release 3.0 hung each
+spare flop on the nearest leaf after the tree was built, which put 43 of
+the 45 behind a clock gate. In release 3.1 the spare flops stay on
+``clk_core``'s root net while the tree is built, so the tree builder clusters
+them with free-running registers and balances them: every spare flop hangs
+on an ungated leaf (``doc/spares-3.1.rst``, ``make spare-check``, which
+fails on a spare flop behind a gate). Every register class lies within
+SPARE_FAR um of a group.
