@@ -84,7 +84,7 @@ export NPD_BUILD := $(BUILD)
         release-views-2.1 spares-2.1 signoff-2.0 base-check-2.0 signoff-2.1 base-check-2.1 \
         release-views-3.0 base-check-3.0 spares-3.0 spare-check drop-share drop-share-faults \
         signoff-3.0 release-views-3.1 spares-3.1 selftest-power selftest-power-faults pin-check pin-check-faults \
-        mbist-faults spare-check-faults pin-check-place power-sources-selftest
+        mbist-faults spare-check-faults pin-check-place power-sources-selftest base-check-3.1
 
 all: place
 
@@ -886,6 +886,10 @@ $(BIST)/release.mk: $(BIST)/sources.sha256
 	cd $(BIST) && python3 model/gen_cases.py > /dev/null
 	if [ -f bist/signoff.csv ]; then cp bist/signoff.csv $(BIST)/runs/signoff.csv; fi
 	echo 'RELEASE := 3.1' > $@
+
+# The rebuilt release 3.1 against the final DEF and GDS of runs 43 and 44
+base-check-3.1: bist-final bist-gds
+	cd $(BIST)/build/npd && sha256sum --check $(CURDIR)/bist/release-3.1.sha256
 
 # Release 3.1's committed abstract and timing models
 release-views-3.1: bist-views

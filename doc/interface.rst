@@ -430,18 +430,18 @@ byte, as for every register.
 The macros are numbered as in the following table. ``FAIL`` bit 8 + m and the
 record's ``MACRO`` field use these numbers.
 
-======  ====================  ==========  =====================================
-Number  Instance              Type        Ports tested
-======  ====================  ==========  =====================================
-0       ``u_bgbuf_p0_l0``     Single-port A, read and write
-1       ``u_bgbuf_p0_l1``     Single-port A, read and write
-2       ``u_bgbuf_p1_l0``     Single-port A, read and write
-3       ``u_bgbuf_p1_l1``     Single-port A, read and write
-4       ``u_accbank_l0_h1``   Two-port    A read, B write
-5       ``u_accbank_l0_h6``   Two-port    A read, B write
-6       ``u_accbank_l1_h1``   Two-port    A read, B write
-7       ``u_accbank_l1_h6``   Two-port    A read, B write
-======  ====================  ==========  =====================================
+======  ===================  ===========  =================
+Number  Instance             Type         Ports tested
+======  ===================  ===========  =================
+0       ``u_bgbuf_p0_l0``    Single-port  A, read and write
+1       ``u_bgbuf_p0_l1``    Single-port  A, read and write
+2       ``u_bgbuf_p1_l0``    Single-port  A, read and write
+3       ``u_bgbuf_p1_l1``    Single-port  A, read and write
+4       ``u_accbank_l0_h1``  Two-port     A read, B write
+5       ``u_accbank_l0_h6``  Two-port     A read, B write
+6       ``u_accbank_l1_h1``  Two-port     A read, B write
+7       ``u_accbank_l1_h6``  Two-port     A read, B write
+======  ===================  ===========  =================
 
 11.2 Algorithm
 --------------

@@ -1360,8 +1360,8 @@ Release 3.1 is release 3.0 with a built-in self-test of the eight SRAM
 macros, started and read over AXI4-Lite, for the memory test at wafer sort
 and at power-up. It is a drop-in for release 3.0: the outline, keep-out,
 macro places and orientations, pins, pin positions and layers are the same,
-and ``make bist-pin-check`` holds the final DEF and the abstract to release
-3.0's. The detections at the ports are bit for bit those of release 3.0.
+and ``make bist-pin-check`` and ``make bist-compare-abstract`` hold the
+final DEF and the abstract to release 3.0's. The detections at the ports are bit for bit those of release 3.0.
 The register map gains the self-test registers and ``ID`` reads 0x4E504433
 (interface, section 11). The sign-off level is ``npd_125_bist``, with the
 limits of ``npd_125_compact``. Make builds it in a copy of its own with
@@ -1411,9 +1411,8 @@ first fail.
 
 A write of ``TEST_CMD.START`` is judged in the register file (interface,
 section 11.4). An accepted start flips a toggle that the core's copy turns
-into a start, in the way of ``CMD`` (section 6 of the architecture's clocking,
-kept in section 11.3), so a reset of either side neither repeats nor invents
-a start. The register file keeps a copy of the core's ``BUSY`` level, taken
+into a start, in the way of ``CMD`` (sections 5.1 and 5.2), so a reset of
+either side neither repeats nor invents a start. The register file keeps a copy of the core's ``BUSY`` level, taken
 while the core is out of reset, and sets ``ABORTED`` when it sees the core's
 synchronized reset asserted while that copy or ``START_PENDING`` is 1.
 
@@ -1476,17 +1475,39 @@ test, ``+test=gaps``). One macro at a time would take 4 x (10,240 + 6,152) =
 
 The first schedule of the plan's review, a single-port and a two-port macro
 at once in different strips, was measured on the self-test of the bench's
-power-up test and holds both bounds, as given in the following table
-(run 42). The power is the block's on the final layout, typical corner,
-8.00 ns, over the window from the start to ``DONE``.
+power-up test (``+test=gaps``), from the start write to the status read that
+finds ``DONE`` (40,972 cycles), on the final layout at the typical corner and
+8.00 ns (run 43). The figures are given in the following table.
 
-TABLE_SELFTEST
+=================================================  ==========  ===========  ===========
+Measure                                            Power (mW)  Drop VDD     Drop VSS
+=================================================  ==========  ===========  ===========
+Phase method (``make bist-phase-power``)           14.06       n/a          n/a
+Sign-off (``make bist-selftest-power``)            14.05       0.062%       0.048%
+Accesses counted, average over the test            21.0        n/a          n/a
+Accesses counted, while both macros run            24.3        n/a          n/a
+Bound                                              26.12       0.1%         0.1%
+=================================================  ==========  ===========  ===========
 
-A third macro at once would add about 4.9 mW (a single-port macro, from
-the kit's access energies) and leave the self-test's power at about
-SELFTEST_PLUS mW, over the accumulation phase's 26.12 mW (run 34), so two at
-once is the most that the power bound allows. The drop bound is not the
-binding one.
+Both methods of the first two rows take the macros' access energy from the
+kit's Liberty, where it depends on the state of the enables at the clock
+edge. The analysis takes the enables' high times as independent, so a macro
+that reads or writes in every cycle of its step is counted at about a third
+of its accesses (2.85 mW for all eight macros over the test). Counted by
+accesses instead, each macro makes 5,120 reads at 36.0 pJ and 5,120 writes
+at 42.3 pJ, 401 nJ in all, and the eight make 3,208 nJ in 327.8 us, 9.79 mW.
+With that in place of the analysis's 2.85 mW the test draws 21.0 mW on
+average, and 24.3 mW in the part of each step in which the two-port macro
+runs beside the single-port one (8.15 mW and 4.90 mW in the macros), still
+under the bound. The accumulation phase's macros are counted by the same
+analysis, so the bound itself is read low in the same way, and the
+comparison of the first row is like for like.
+
+A third macro at once would add a single-port macro's 4.9 mW and put the
+part with three macros at about 29.2 mW counted by accesses, over the
+bound, so two at once is the most that the power bound allows. The drop
+stays within its share with room, so it does not bind. One macro at a time
+would take 65,568 cycles, within the 70,000 of the target but 60% longer.
 
 13.8 Size and floorplan
 -----------------------
@@ -1527,20 +1548,35 @@ The self-test's paths are a class of their own in the path class table
 (``make bist-path-classes``), given with the other classes in the following
 table, placed on ideal clocks and after routing as extracted, at slow.
 
-TABLE_CLASSES
+===========  ==========  ==========  ==========  ==========
+Class        3.0 placed  3.1 placed  3.0 final   3.1 final
+===========  ==========  ==========  ==========  ==========
+Bank reads   +0.502      +0.502      +0.819      +0.873
+Transform    +0.089      +0.055      +0.624      +0.566
+Ports        +0.284      +0.061      +0.811      +0.749
+Clock gates  +3.750      +2.857      +2.723      +0.713
+Self-test    n/a         +1.987      n/a         +1.631
+Others       +0.136      +0.170      +0.670      +0.708
+===========  ==========  ==========  ==========  ==========
 
 The controller and the collars are registered at both ends of every path
 between them. Each collar keeps its own copy of the check bit, since a decode
 shared by all collars had crossed the die (-0.82 ns placed, run 41). The
-bound on the ``BIST_EN`` pins is met with BIST_EN_SLACK ns to spare at slow.
+bound on the ``BIST_EN`` pins (6.89 ns) is met with 3.10 ns to spare at
+slow. The clock gates' class now ends at the replay beat gate's enable, whose
+reset term comes from the core's reset synchronizer across the band. The
+bank reads keep their registers 12 to 28 um from the data pins with at most
+8.8 fF on a pin and no logic between (``make bist-bank-reads``).
 
 The clock tree keeps release 3.0's settings. The spare flops now stay on
 ``clk_core`` while the tree is built, as sinks of the tree (section 13.10),
 and the self-test's gated branch reaches all eight macros, so the tree is
-deeper: the mean insertion of ``clk_core`` at slow is 2.002 ns (release 3.0:
-1.658 ns) and its skew 0.173 ns (0.122 ns), with hold repaired at fast to
-+0.084 ns (run 42). Hung on free leaves after the tree was built, the spare
-flops made their leaves up to 0.4 ns late (skew 0.455 ns, run 40).
+deeper: the mean insertion of ``clk_core`` at slow is 1.970 ns (release 3.0:
+1.658 ns) and its skew among the registers 0.159 ns (0.122 ns), with hold
+repaired at fast to +0.098 ns (run 43); the sign-off's own skew figure is
+0.203 ns (release 3.0: 0.223 ns). Hung on free leaves after the tree was
+built, the spare flops made their leaves up to 0.4 ns late (skew 0.455 ns,
+run 40).
 
 13.10 Spare cells
 -----------------
@@ -1552,4 +1588,19 @@ the 45 behind a clock gate. In release 3.1 the spare flops stay on
 them with free-running registers and balances them: every spare flop hangs
 on an ungated leaf (``doc/spares-3.1.rst``, ``make spare-check``, which
 fails on a spare flop behind a gate). Every register class lies within
-SPARE_FAR um of a group.
+238 um of a group, the read registers of the upper channel's bank
+``u_bgbuf_p0_l1`` farthest (release 3.0: 185 um, the register file).
+
+13.11 Power grid
+----------------
+
+The grid is release 3.0's (section 12.7), with one addition. West of the
+east column the VDD rails end 86 um beyond their last strap (x = 1,476.44
+um), and a clock leaf buffer at their end put the first layout's static drop
+at 0.1215% on VDD, over the block's share (run 42). The short VDD strap
+beside the column (x = 1,549.80 um, up to y = 212.31 um) is therefore carried
+on to the column's top (y = 932.02 um) as a wire of the net and not as a pin,
+with via stacks on the rails that it crosses, except within 20 um of the
+lower channel, whose mouth they crowded (``flow/pdn.tcl``, ``rail_feeds``).
+The supply pins, and with them the feed points of release 3.0, stay as they
+are. The drop on the workload is 0.063% on VDD and 0.049% on VSS (run 43).

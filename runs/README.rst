@@ -52,6 +52,10 @@ Run   Commit   LANES   Stage        WNS       TNS     Hold    Overflow  DRC    A
 37    83aca56  1       sign-off     +0.560    0       +0.096  0         0      763,988
 38    83aca56  1       sign-off     +0.294    0       +0.088  0         0      751,085
 39    83aca56  1       sign-off     +0.432    0       +0.088  0         0      751,085
+40    42dc88a  1       final        +0.497    0       +0.083  n/a       0      n/a
+41    4ba3d0f  1       trial        +0.658    0       +0.088  4         n/a    n/a
+42    4ba3d0f  1       sign-off     +0.490    0       +0.089  4         0      818,200
+43    739dc8d  1       sign-off     +0.567    0       +0.098  0         0      818,641
 ====  =======  ======  ===========  ========  ======  ======  ========  =====  ===========
 
 Run 04 gives the flow's own extraction, run 05 the sign-off's. Run 06 times
@@ -77,7 +81,11 @@ the floorplan after the clock tree (slack on global routes before repair,
 overflow as GCells over capacity), run 33 the first routed layout and its
 sign-off without a record, and run 34 the recorded sign-off. Run 35 is
 release 3.0 from a clean checkout, and runs 36 to 39 signed releases 2.1,
-2.0, 1.1 and 1.0 off again from the release 3.0 tree.
+2.0, 1.1 and 1.0 off again from the release 3.0 tree. Runs 40 to 43 are
+release 3.1: run 40 its first layout, run 41 the trials of the collars'
+placement on global routes (the row gives the chosen one), run 42 the first
+sign-off with the drop over the block's share, and run 43 the recorded
+sign-off from a clean checkout.
 
 Hold is judged from the clock tree on. The synthesis figures are by ideal
 clocks and fan-out wires.
