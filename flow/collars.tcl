@@ -6,6 +6,9 @@
 # Each cell of a collar that drives a macro's BIST pins is moved to the mean
 # position of those pins, just outside the halo on the side that faces the
 # core or a channel, and the legalizer then packs the cells into free sites.
+# A pin that timing-driven placement has buffered is left to the placer, and
+# so is a macro whose pins are all buffered, as in a floorplan with a macro
+# out of place.
 # The rest of the collar, its comparator, stays where the placer put it,
 # between the read registers and the controller. Pulled into a band along
 # the pin edge, the comparators crowded the strips' pin edges and the
@@ -33,7 +36,8 @@ proc place_collars {gap} {
         [expr {[$pin yMin] <= [$box yMin]}]]
     }
     if {[dict size $drivers] == 0} {
-      error "Place: no collar cell drives the BIST pins of [$macro getName]"
+      puts "Place: no collar cell drives the BIST pins of [$macro getName] directly"
+      continue
     }
     dict for {inst pins} $drivers {
       set x      [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap pin $pins {lindex $pin 0}]]] \
