@@ -1536,7 +1536,9 @@ controller is placed by the placer beside the sequencer. Each collar's pin
 registers, the cells that drive the macro's BIST pins, are moved beside those
 pins one row beyond the read registers (20 um from the macro,
 ``flow/collars.tcl``), so the beam-group banks' pin registers sit in the east
-column's channels. The comparators stay where the placer puts them, between
+column's channels. Timing-driven placement buffers some of those nets first
+(46 of 142 drivers in release 3.1's layout), and their registers stay where
+the placer put them. The comparators stay where the placer puts them, between
 the read registers and the controller. Pulled into a band along the pin
 edges, the comparators crowded the strips' edges and the channels' mouths on
 global routes (run 41).

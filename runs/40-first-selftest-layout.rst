@@ -1,6 +1,6 @@
-=============================================
+==============================================
 Run 40: first layout with the memory self-test
-=============================================
+==============================================
 
 1 Run
 =====

@@ -1,6 +1,6 @@
-=======================================
+==========================================
 Run 41: placement of the self-test collars
-=======================================
+==========================================
 
 1 Run
 =====

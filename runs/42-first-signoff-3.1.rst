@@ -1,6 +1,6 @@
-=======================================================
+==========================================================
 Run 42: first sign-off of release 3.1, drop over the share
-=======================================================
+==========================================================
 
 1 Run
 =====

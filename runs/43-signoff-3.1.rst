@@ -1,6 +1,6 @@
-===========================================
+=========================================
 Run 43: sign-off of release 3.1, recorded
-===========================================
+=========================================
 
 1 Run
 =====
