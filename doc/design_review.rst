@@ -162,11 +162,11 @@ or a step of the flow. The findings are listed in the following table.
 |      | the top level's grid.                        |          | each rail. The integration notes give the    |                                          |
 |      |                                              |          | feed points assumed.                         |                                          |
 +------+----------------------------------------------+----------+----------------------------------------------+------------------------------------------+
-| B1   | March C- at one operation a cycle never      | medium   | In each read-write element of a two-port     | ``make mbist-faults``: a port-B write    |
-|      | reads port A while port B writes, which the  |          | macro, port A reads address a in the cycle   | that disturbs the same cycle's port-A    |
-|      | function does in every lane add. A port-B    |          | in which port B writes the address read one  | read, going up and going down, on macros |
-|      | write that disturbs a port-A read in the     |          | cycle earlier (interface, section 11.2).     | 7 and 4, each recorded with its macro    |
-|      | same column passes the self-test and         |          |                                              | and address                              |
+| B1   | March C- at one operation a cycle never      | medium   | In each read-write element of a two-port     | ``make bist-mbist-faults``: a port-B     |
+|      | reads port A while port B writes, which the  |          | macro, port A reads address a in the cycle   | write that disturbs the same cycle's     |
+|      | function does in every lane add. A port-B    |          | in which port B writes the address read one  | port-A read, going up and going down, on |
+|      | write that disturbs a port-A read in the     |          | cycle earlier (interface, section 11.2).     | macros 7 and 4, each recorded with its   |
+|      | same column passes the self-test and         |          |                                              | macro and address                        |
 |      | corrupts accumulators in use.                |          |                                              |                                          |
 +------+----------------------------------------------+----------+----------------------------------------------+------------------------------------------+
 | B2   | The check mode always failed at element 1,   | medium   | The check mode takes macro, element,         | Bench: check mode at a down element near |
@@ -178,10 +178,10 @@ or a step of the flow. The findings are listed in the following table.
 |      | read 1.                                      |          |                                              |                                          |
 +------+----------------------------------------------+----------+----------------------------------------------+------------------------------------------+
 | B3   | The self-test gate was open only while the   | high     | The gate is also open while the core's       | The sign-off's gate-level runs from      |
-|      | test runs and in shift. From a random start  |          | synchronized reset is asserted, as every     | three random starts and all ones; ``make |
-|      | with the core in reset the gate stays shut,  |          | gate is (plan, section 13.5).                | gate-check`` (open in reset, never       |
-|      | a collar's ``BIST_EN`` flop can hold 1, and  |          |                                              | outside it on the workload)              |
-|      | that macro ignores the lanes.                |          |                                              |                                          |
+|      | test runs and in shift. From a random start  |          | synchronized reset is asserted, as every     | three random starts and all ones (runs   |
+|      | with the core in reset the gate stays shut,  |          | gate is (plan, section 13.5).                | 43 and 46); ``make bist-gate-check``     |
+|      | a collar's ``BIST_EN`` flop can hold 1, and  |          |                                              | (open in reset, never outside it on the  |
+|      | that macro ignores the lanes.                |          |                                              | workload)                                |
 +------+----------------------------------------------+----------+----------------------------------------------+------------------------------------------+
 | B4   | The kit's Liberty gives ``BIST_EN`` no       | medium   | ``BIST_EN`` changes only with the memory     | The bound on the ``BIST_EN`` pins at     |
 |      | timing check. Raised in the cycle of the     |          | enables low, with an idle cycle before the   | slow (sign-off's slack); the collar's    |
@@ -189,9 +189,9 @@ or a step of the flow. The findings are listed in the following table.
 |      | write enable from the functional side at     |          | its pins have a maximum delay in the         | the final netlist                        |
 |      | that edge, so word 0 misses its w0.          |          | constraints.                                 |                                          |
 +------+----------------------------------------------+----------+----------------------------------------------+------------------------------------------+
-| B5   | About 36 to 42 pJ an access gives about 4.9  | high     | A single-port and a two-port macro run at    | ``make selftest-power`` (the sign-off's  |
-|      | mW for a busy single-port bank and 9.8 mW    |          | once, in four steps, 40,965 cycles from      | power and drop on the self-test's        |
-|      | for a busy two-port bank. Eight banks in     |          | start to done; power and drop measured on a  | window), the phase power's self-test     |
-|      | lockstep draw about 39 mW in the macros      |          | self-test run.                               | window, ``FIGURE mbist_cycles``          |
-|      | alone.                                       |          |                                              |                                          |
+| B5   | About 36 to 42 pJ an access gives about 4.9  | high     | A single-port and a two-port macro run at    | ``make bist-selftest-power`` (the        |
+|      | mW for a busy single-port bank and 9.8 mW    |          | once, in four steps, 40,965 cycles from      | sign-off's power and drop on the         |
+|      | for a busy two-port bank. Eight banks in     |          | start to done; power and drop measured on a  | self-test's window), the phase power's   |
+|      | lockstep draw about 39 mW in the macros      |          | self-test run.                               | self-test window, ``FIGURE               |
+|      | alone.                                       |          |                                              | mbist_cycles`` (runs 43 and 46)          |
 +------+----------------------------------------------+----------+----------------------------------------------+------------------------------------------+

@@ -1588,7 +1588,7 @@ spare flop on the nearest leaf after the tree was built, which put 43 of
 the 45 behind a clock gate. In release 3.1 the spare flops stay on
 ``clk_core``'s root net while the tree is built, so the tree builder clusters
 them with free-running registers and balances them: every spare flop hangs
-on an ungated leaf (``doc/spares-3.1.rst``, ``make spare-check``, which
+on an ungated leaf (``doc/spares-3.1.rst``, ``make bist-spare-check``, which
 fails on a spare flop behind a gate). Every register class lies within
 238 um of a group, the read registers of the upper channel's bank
 ``u_bgbuf_p0_l1`` farthest (release 3.0: 185 um, the register file).
