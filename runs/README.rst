@@ -60,6 +60,9 @@ Run   Commit   LANES   Stage        WNS       TNS     Hold    Overflow  DRC    A
 45    7ba88e2  1       sign-off     +0.624    0       +0.093  0         0      753,219
 46    8dcf7fb  1       release      +0.567    0       +0.098  0         0      818,641
 47    8dcf7fb  1       sign-off     +0.628    0       +0.093  0         0      753,990
+48    8dcf7fb  1       sign-off     +0.560    0       +0.096  0         0      763,988
+49    8dcf7fb  1       sign-off     +0.294    0       +0.088  0         0      751,085
+50    8dcf7fb  1       sign-off     +0.432    0       +0.088  0         0      751,085
 ====  =======  ======  ===========  ========  ======  ======  ========  =====  ===========
 
 Run 04 gives the flow's own extraction, run 05 the sign-off's. Run 06 times
@@ -90,8 +93,9 @@ release 3.1: run 40 its first layout, run 41 the trials of the collars'
 placement on global routes (the row gives the chosen one), run 42 the first
 sign-off with the drop over the block's share, and run 43 the recorded
 sign-off from a clean checkout. Runs 44 and 46 are release 3.1 from clean
-checkouts (run 44 stopped on a planted fault's build), and runs 45 and 47
-signed releases 3.0 and 2.1 off again from the release 3.1 tree.
+checkouts (run 44 stopped on a planted fault's build), and runs 45 and 47 to
+50 signed releases 3.0, 2.1, 2.0, 1.1 and 1.0 off again from the release 3.1
+tree.
 
 Hold is judged from the clock tree on. The synthesis figures are by ideal
 clocks and fan-out wires.
