@@ -11,6 +11,9 @@ SHELL := /bin/bash
 $(shell if [ ! -d build ]; then if [ -L build ]; then mkdir -p "$$(readlink build)"; \
   else mkdir -p build; fi; fi)
 
+# The release's SRAM macros, which design.json lists
+SRAM_MACROS := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')
+
 include tools/tools.mk
 
 # A copy made for release 1.1, 2.0 or 2.1 holds release.mk, which sets RELEASE.
@@ -446,8 +449,7 @@ bench:
 TEST ?= workload
 SIM_MODELS := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
               $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
-              $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
-              $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+              $(foreach macro,$(SRAM_MACROS),$(KIT)/sg13g2_sram/verilog/$(macro).v) \
               $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
               $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 

@@ -29,7 +29,12 @@ set kit_dir           $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform_lef_dir  $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
 set tech_lef          $platform_lef_dir/sg13g2_tech.lef
 set cell_lef          $platform_lef_dir/sg13g2_stdcell.lef
-set sram_macros       {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
+# The release's SRAM macros, as design.json lists them
+set design_file       [open design.json]
+set design_json       [read $design_file]
+close $design_file
+regexp {"macros":\s*\[([^\]]*)\]} $design_json -> macro_list
+set sram_macros       [regexp -all -inline {RM_IHPSG13_\w+} $macro_list]
 
 # Cell timing from the platform's copy of the kit's Liberty, the one that
 # sign-off reads; the kit's own release has other tables. The SRAMs' views

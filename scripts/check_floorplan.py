@@ -11,6 +11,7 @@ broken on purpose and each copy must fail.
 """
 
 import argparse
+import json
 import math
 import os
 import re
@@ -74,6 +75,10 @@ def read_settings(path):
             values[match.group(1)] = value
     if "NPD_BUILD" in os.environ:
         values["build_dir"] = os.environ["NPD_BUILD"]
+
+    # The flow takes its macro list from design.json, beside the flow folder
+    design = os.path.join(os.path.dirname(os.path.abspath(path)), "..", "design.json")
+    values["sram_macros"] = " ".join(json.load(open(design))["macros"])
     return values
 
 

@@ -14,6 +14,7 @@ with a wrong length are made in the build folder, and each must fail.
 """
 
 import argparse
+import json
 import os
 import re
 import shutil
@@ -23,11 +24,11 @@ import time
 
 KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
 LIBERTY = os.path.join(KIT, "sg13g2_stdcell", "lib", "sg13g2_stdcell_typ_1p20V_25C.lib")
+SRAM_MACROS = json.load(open("design.json"))["macros"]
 SRAM_MODELS = [os.path.join(KIT, "sg13g2_sram", "verilog", name) for name in (
     "RM_IHPSG13_1P_core_behavioral_bm_bist.v",
     "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
-    "RM_IHPSG13_1P_512x32_c2_bm_bist.v",
-    "RM_IHPSG13_2P_512x32_c2_bm_bist.v")]
+    *[macro + ".v" for macro in SRAM_MACROS])]
 BENCH = "tests/scan/scan_shift_tb.sv"
 CLOCK_GATE = "tests/scan/sg13g2_slgcp_1.v"
 SCAN_FLOP = re.compile(r"sg13g2_sdfrbpq?_\d")
