@@ -14,8 +14,9 @@ set platform  $::env(FLOW_HOME)/platforms/ihp-sg13g2
 # The standard cells come first, since the first library sets the units.
 # Their timing is the flow platform's copy, which sign-off reads too.
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
-read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+foreach sram_lib $::env(NPD_SRAM_LIBS) {
+  read_liberty $sram_lib
+}
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 

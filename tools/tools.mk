@@ -13,8 +13,8 @@ export NUM_THREADS
 # sign-off reads too; the kit's own release has other tables.
 KIT       := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SLOW_LIB  := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-SRAM_LIBS := $(KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
-             $(KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+SRAM_LIBS := $(foreach macro,$(SRAM_MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+export NPD_SRAM_LIBS := $(SRAM_LIBS)
 LIBS      := $(SLOW_LIB) $(SRAM_LIBS)
 
 TOOL_FILES    := tools/tools.mk tools/synth.tcl tools/netlist.tcl tools/hooks.tcl
@@ -128,7 +128,6 @@ endef
 # $(call merge_gds,DEF,GDS): the layout streamed by KLayout with the kit's
 # cell and macro layouts; the macros' empty bit-cell frames may stay empty
 PLATFORM     := $(FLOW_HOME)/platforms/ihp-sg13g2
-SRAM_MACROS  := RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
 SRAM_FRAMES  := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
 define merge_gds
