@@ -69,6 +69,18 @@ export NPD_VARIANT  := bist
 POWER_TOML := signoff/$(DESIGN)_power_compact.toml
 KEEPOUT    := 1596.48,933.66,1989.60,1326.78
 REFERENCE_LEF := views/3.0/npd.lef
+else ifeq ($(RELEASE),4.0)
+# Release 3.1 with single-port banks that hold two beams a word, a new layout
+# in an outline of at most 2,240,000 um2
+CONFIG    := signoff/$(DESIGN)_125_sp.toml
+PLACED    := $(BUILD)
+SDC_FUNC  := constraints/$(DESIGN)_125_bist_func.sdc
+export NPD_SDC_FUNC := $(SDC_FUNC)
+export NPD_GRADE    := 125
+export NPD_OUTLINE  := sp
+POWER_TOML := signoff/$(DESIGN)_power_sp.toml
+SELFTEST_CONFIG := signoff/$(DESIGN)_125_sp_selftest.toml
+SELFTEST_POWER  := signoff/$(DESIGN)_power_sp_selftest.toml
 else
 CONFIG    := signoff/$(DESIGN).toml
 PLACED    := $(BUILD)
@@ -87,7 +99,8 @@ export NPD_BUILD := $(BUILD)
         release-views-2.1 spares-2.1 signoff-2.0 base-check-2.0 signoff-2.1 base-check-2.1 \
         release-views-3.0 base-check-3.0 spares-3.0 spare-check drop-share drop-share-faults \
         signoff-3.0 release-views-3.1 spares-3.1 selftest-power selftest-power-faults pin-check pin-check-faults \
-        mbist-faults spare-check-faults pin-check-place power-sources-selftest base-check-3.1
+        mbist-faults spare-check-faults pin-check-place power-sources-selftest base-check-3.1 \
+        signoff-3.1 release-views-4.0 spares-4.0
 
 all: place
 
@@ -550,12 +563,18 @@ OWN_CHECKS     := check-floorplan check-final pin-check pin-check-faults compare
                   check-lef check-lef-faults check-liberty check-liberty-faults clock-report spare-check \
                   spare-check-faults
 REPORT_CHECKS  := drop-share drop-share-faults selftest-power selftest-power-faults
+else ifeq ($(RELEASE),4.0)
+SIGNOFF_TARGET := signoff
+OWN_CHECKS     := check-floorplan check-final equivalence-final scan-shift-final xprop lane-latency drain \
+                  gate-check mbist-faults phase-power bank-reads check-lef check-lef-faults check-liberty \
+                  check-liberty-faults clock-report spare-check spare-check-faults
+REPORT_CHECKS  := drop-share drop-share-faults selftest-power selftest-power-faults
 else
 SIGNOFF_TARGET := signoff-1.0
 OWN_CHECKS     := check-floorplan check-final scan-shift-final xprop lane-latency check-lef \
                   check-lef-faults check-liberty check-liberty-faults clock-report
 
-signoff: bist-signoff
+signoff: sp-signoff
 signoff-1.1: eco-signoff
 
 # Releases 2.0 and 2.1 rebuilt and held to their recorded final DEF and GDS
@@ -568,6 +587,9 @@ signoff-2.1: base-check-2.1
 
 signoff-3.0: base-check-3.0
 	$(MAKE) --no-print-directory compact-signoff
+
+signoff-3.1: base-check-3.1
+	$(MAKE) --no-print-directory bist-signoff
 endif
 
 $(SIGNOFF_TARGET): synth final gds views report
@@ -612,7 +634,7 @@ PHASE_FLAGS     ?= --no-whole
 # Release 3.1 measures its self-test in the bench run that the self-test's
 # power configuration names, held to the accumulation phase of release 3.0
 # (26.12 mW, run 34).
-ifeq ($(RELEASE),3.1)
+ifneq ($(filter 3.1 4.0,$(RELEASE)),)
 PHASE_FLAGS += --sdc $(SDC_FUNC) --selftest "$(SELFTEST_RUN)" --selftest-limit $(SELFTEST_LIMIT)
 endif
 
@@ -629,7 +651,7 @@ power-table:
 # Each register class's distance to its nearest spare group in the final
 # layout, at most 250 um
 # Release 3.1 also hangs every spare flop on the free-running clock.
-ifeq ($(RELEASE),3.1)
+ifneq ($(filter 3.1 4.0,$(RELEASE)),)
 SPARE_FLAGS := --free-clock
 endif
 
@@ -655,10 +677,11 @@ drop-share-faults:
 # and drop checks on the bench run that holds a self-test, in a configuration
 # and folder of their own, held to the accumulation phase's power of release
 # 3.0 (run 34) and to the block's share of the drop
-SELFTEST_CONFIG := signoff/$(DESIGN)_125_bist_selftest.toml
+SELFTEST_CONFIG ?= signoff/$(DESIGN)_125_bist_selftest.toml
+SELFTEST_POWER  ?= signoff/$(DESIGN)_power_selftest.toml
 SELFTEST_OUT    := build/signoff/$(basename $(notdir $(SELFTEST_CONFIG)))
 SELFTEST_LIMIT  ?= 26.12
-SELFTEST_RUN    := $(shell sed -n 's/^workload = "\(.*\)"/+\1/p' signoff/npd_power_selftest.toml | sed 's/,/ +/g')
+SELFTEST_RUN    := $(shell sed -n 's/^workload = "\(.*\)"/+\1/p' $(SELFTEST_POWER) | sed 's/,/ +/g')
 
 selftest-power: final
 	signoff run $(SELFTEST_CONFIG) -D build=$(BUILD) --only power,ir --out $(SELFTEST_OUT) $(filter --record,$(SIGNOFF_FLAGS))
@@ -695,7 +718,7 @@ power-sources: final
 SELFTEST_WORKLOAD := test=gaps,seed=2
 
 power-sources-selftest: final
-	python3 scripts/pin_order.py --feed-pitch 200 --power-toml signoff/npd_power_selftest.toml \
+	python3 scripts/pin_order.py --feed-pitch 200 --power-toml $(SELFTEST_POWER) \
 	  --workload $(SELFTEST_WORKLOAD) --window mbist_start_ns mbist_end_ns $(BUILD)/final/npd.def > /dev/null
 
 # Timing, limits and clocks of the final layout alone, between layouts
@@ -907,6 +930,42 @@ spares-3.1: bist-final
 
 bist-%: $(BIST)/release.mk
 	$(MAKE) --no-print-directory -C $(BIST) $*
+
+# ----------------------------------------------------------------------------
+# Release 4.0, single-port banks in a smaller outline
+# ----------------------------------------------------------------------------
+# Release 3.1 with every bank on a single-port macro that holds two beams a
+# word, in a new outline of at most 2,240,000 um2. It is built in a copy with
+# release 3.1's patches and then those of sp/; the copy's RELEASE 4.0 selects
+# the outline's settings (flow/config_sp.tcl). sp-TARGET makes TARGET there.
+SP         := build/sp
+SP_SOURCES := $(BIST_SOURCES) sp
+SP_PATCHES := $(BIST_PATCHES) sp/rtl.patch sp/bench.patch
+
+$(SP)/sources.sha256: FORCE
+	$(call stamp,$@,$(shell find $(SP_SOURCES) -type f | sort))
+
+$(SP)/release.mk: $(SP)/sources.sha256
+	rsync -a --checksum --delete $(SP_SOURCES) $(SP)/
+	cd $(SP) && for patch in $(SP_PATCHES); do patch -p1 --quiet --no-backup-if-mismatch < $$patch || exit 1; done
+	cd $(SP) && python3 model/gen_cases.py > /dev/null
+	if [ -f sp/signoff.csv ]; then cp sp/signoff.csv $(SP)/runs/signoff.csv; fi
+	echo 'RELEASE := 4.0' > $@
+
+# Release 4.0's committed abstract and timing models
+release-views-4.0: sp-views
+	mkdir -p views/4.0
+	cp $(addprefix $(SP)/build/npd/views/npd,.lef _slow.lib _fast.lib) views/4.0/
+
+# Release 4.0's spare table, with each register class's distance to its
+# nearest group and each spare flop's clock leaf
+spares-4.0: sp-final
+	python3 scripts/spare_list.py $(SP)/build/npd/final/spares.tsv doc/spares-4.0.rst \
+	  --netlist $(SP)/build/npd/final/npd.v --def $(SP)/build/npd/final/npd.def \
+	  --distance-limit 250 --free-clock
+
+sp-%: $(SP)/release.mk
+	$(MAKE) --no-print-directory -C $(SP) $*
 endif
 
 clean:
