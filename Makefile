@@ -81,6 +81,7 @@ export NPD_OUTLINE  := sp
 POWER_TOML := signoff/$(DESIGN)_power_sp.toml
 SELFTEST_CONFIG := signoff/$(DESIGN)_125_sp_selftest.toml
 SELFTEST_POWER  := signoff/$(DESIGN)_power_sp_selftest.toml
+FOOTPRINT  := sp/footprint-4.0.txt
 else
 CONFIG    := signoff/$(DESIGN).toml
 PLACED    := $(BUILD)
@@ -100,7 +101,7 @@ export NPD_BUILD := $(BUILD)
         release-views-3.0 base-check-3.0 spares-3.0 spare-check drop-share drop-share-faults \
         signoff-3.0 release-views-3.1 spares-3.1 selftest-power selftest-power-faults pin-check pin-check-faults \
         mbist-faults spare-check-faults pin-check-place power-sources-selftest base-check-3.1 \
-        signoff-3.1 release-views-4.0 spares-4.0
+        signoff-3.1 release-views-4.0 spares-4.0 access-power access-power-faults
 
 all: place
 
@@ -496,9 +497,10 @@ GRADE_FLOW  := grade-synth grade-floorplan grade-pdn grade-place
 GRADE_CHECKS := grade-check-floorplan grade-equivalence grade-early base-check-2.0
 LP_CHECKS   := base-check-2.1
 COMPACT_CHECKS := base-check-3.0
-BIST_BENCH  := bist-bench bist-mbist-faults bist-lane-latency bist-gate-check
-BIST_FLOW   := bist-synth bist-floorplan bist-pdn bist-place
-BIST_CHECKS := bist-check-floorplan bist-pin-check-place bist-equivalence bist-early
+BIST_CHECKS := base-check-3.1
+SP_BENCH    := sp-bench sp-mbist-faults sp-lane-latency sp-gate-check
+SP_FLOW     := sp-synth sp-floorplan sp-pdn sp-place
+SP_CHECKS   := sp-check-floorplan sp-pin-check-place sp-equivalence sp-early
 
 test:
 	@passed=0; failed=0; broken=""; \
@@ -520,9 +522,10 @@ test:
 	broken=""; \
 	for step in $(LP_CHECKS); do run $$step || true; done; \
 	for step in $(COMPACT_CHECKS); do run $$step || true; done; \
-	for step in $(BIST_BENCH); do run $$step || true; done; \
-	for step in $(BIST_FLOW); do run $$step || broken=$${broken:-$$step}; done; \
 	for step in $(BIST_CHECKS); do run $$step || true; done; \
+	for step in $(SP_BENCH); do run $$step || true; done; \
+	for step in $(SP_FLOW); do run $$step || broken=$${broken:-$$step}; done; \
+	for step in $(SP_CHECKS); do run $$step || true; done; \
 	echo "test: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
@@ -565,10 +568,11 @@ OWN_CHECKS     := check-floorplan check-final pin-check pin-check-faults compare
 REPORT_CHECKS  := drop-share drop-share-faults selftest-power selftest-power-faults
 else ifeq ($(RELEASE),4.0)
 SIGNOFF_TARGET := signoff
-OWN_CHECKS     := check-floorplan check-final equivalence-final scan-shift-final xprop lane-latency drain \
-                  gate-check mbist-faults phase-power bank-reads check-lef check-lef-faults check-liberty \
+OWN_CHECKS     := check-floorplan check-final pin-check pin-check-faults equivalence-final scan-shift-final \
+                  xprop lane-latency drain gate-check mbist-faults phase-power bank-reads check-lef check-lef-faults check-liberty \
                   check-liberty-faults clock-report spare-check spare-check-faults
-REPORT_CHECKS  := drop-share drop-share-faults selftest-power selftest-power-faults
+REPORT_CHECKS  := drop-share drop-share-faults selftest-power selftest-power-faults access-power \
+                  access-power-faults
 else
 SIGNOFF_TARGET := signoff-1.0
 OWN_CHECKS     := check-floorplan check-final scan-shift-final xprop lane-latency check-lef \
@@ -638,6 +642,12 @@ ifneq ($(filter 3.1 4.0,$(RELEASE)),)
 PHASE_FLAGS += --sdc $(SDC_FUNC) --selftest "$(SELFTEST_RUN)" --selftest-limit $(SELFTEST_LIMIT)
 endif
 
+# Release 4.0 also counts each macro's reads and writes in every phase and
+# holds the self-test to the accumulation phase, both counted by accesses.
+ifeq ($(RELEASE),4.0)
+PHASE_FLAGS += --by-access --selftest-within-accumulation
+endif
+
 phase-power: final
 	python3 scripts/phase_power.py . $(BUILD)/phase --carriers 2,5 --threads $(NUM_THREADS) \
 	  --mix-limit $(PHASE_MIX_LIMIT) $(PHASE_FLAGS) | tee $(BUILD)/phase.txt
@@ -647,6 +657,20 @@ SIGNOFF_OUT := build/signoff/$(basename $(notdir $(CONFIG)))
 
 power-table:
 	python3 scripts/power_table.py $(SIGNOFF_OUT)/power/instances.tsv --report $(SIGNOFF_OUT)/report.json
+
+# The block's power on the sign-off's workload with each macro's energy
+# counted by its reads and writes in the simulation and priced by the typical
+# Liberty, in place of the analysis's macro power, and damaged inputs, which
+# must fail
+ACCESS_LIMIT ?= 22.5
+
+access-power:
+	python3 scripts/access_power.py $(CONFIG) $(BUILD)/access --signoff-run $(SIGNOFF_OUT) \
+	  --limit $(ACCESS_LIMIT) --threads $(NUM_THREADS)
+
+access-power-faults:
+	python3 scripts/access_power.py $(CONFIG) $(BUILD)/access --signoff-run $(SIGNOFF_OUT) \
+	  --limit $(ACCESS_LIMIT) --fault-test
 
 # Each register class's distance to its nearest spare group in the final
 # layout, at most 250 um

@@ -16,6 +16,7 @@ import sys
 import time
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import access_power  # noqa: E402
 import power_table  # noqa: E402
 import scan_shift  # noqa: E402
 
@@ -23,7 +24,6 @@ PROJECT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CLOCK_GATE = os.path.join(PROJECT, "tests", "scan", "sg13g2_slgcp_1.v")
 POWER_TCL = os.path.join(PROJECT, "flow", "phase_power.tcl")
 KIT = scan_shift.KIT
-SRAM_MACROS = ("RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist")
 SCOPE = "power_window_tb/bench/dut"
 PERIOD_NS = 8.0
 
@@ -69,6 +69,9 @@ module power_window_tb;
     void'($value$plusargs("power_from_ps=%d", from_ps));
     void'($value$plusargs("power_to_ps=%d", to_ps));
     $dumpfile(saif);
+`ifdef NPD_ACCESS_COUNT
+    npd_access_pkg::window_open = phase == "whole";
+`endif
     if (phase == "whole") begin
       open = 1'b1;
       $dumpvars(0, bench.dut);
@@ -79,6 +82,9 @@ module power_window_tb;
   task automatic start_window();
     #2;
     open = 1'b1;
+`ifdef NPD_ACCESS_COUNT
+    npd_access_pkg::window_open = 1'b1;
+`endif
     $dumpvars(0, bench.dut);
     $display("POWER start_ps %0d cycle %0d", longint'($realtime * 1000.0), bench.cycle);
   endtask
@@ -191,7 +197,15 @@ def typical_spef(layout, out):
     return target
 
 
-def sram_libraries(out):
+def sram_macros(build):
+    """The release's SRAM macros, from its design description."""
+    macros = json.load(open(os.path.join(build, "design.json"))).get("macros") or []
+    if not macros:
+        fail("design.json lists no SRAM macros")
+    return macros
+
+
+def sram_libraries(out, macros):
     """Copies of the kit's typical SRAM Liberty without the read arcs.
 
     OpenSTA propagates activity from the roots of the timing graph and never
@@ -200,10 +214,14 @@ def sram_libraries(out):
     whatever the SAIF says. Without the arc each DOUT pin is a root and takes
     its activity from the SAIF. The copies serve this power session only."""
     copies = []
-    for macro in SRAM_MACROS:
+    for macro in macros:
         source = os.path.join(KIT, "sg13g2_sram", "lib", macro + "_typ_1p20V_25C.lib")
         text, removed = strip_read_arcs(open(source).read(), source)
-        if removed != {"RM_IHPSG13_1P_512x32_c2_bm_bist": 1}.get(macro, 2):
+        try:
+            ports = len(access_power.macro_ports(macro))
+        except access_power.Failure as error:
+            fail(str(error))
+        if removed != ports:
             fail("%s: %d DOUT buses with read arcs" % (source, removed))
         target = os.path.join(out, macro + "_typ_power.lib")
         open(target, "w").write(text)
@@ -243,7 +261,9 @@ def strip_read_arcs(text, source):
 # ----------------------------------------------------------------------------
 # Simulation
 # ----------------------------------------------------------------------------
-def build_simulation(build, layout, out, threads):
+def build_simulation(build, layout, out, threads, counters=None):
+    """The netlist under the harness; counters, a list of the SRAM macros,
+    adds an access counter to each of their ports."""
     sim = os.path.join(out, "sim")
     os.makedirs(sim, exist_ok=True)
     cells = scan_shift.make_cells(sim)
@@ -252,7 +272,15 @@ def build_simulation(build, layout, out, threads):
         print("phase_power: nets renamed where an instance has their name: %s" % " ".join(clashes))
     harness = os.path.join(sim, "power_window_tb.sv")
     binary = os.path.join(sim, "obj", "power_window_tb")
-    same = os.path.exists(harness) and open(harness).read() == HARNESS.lstrip()
+    counting = []
+    if counters:
+        try:
+            counting = ["+define+NPD_ACCESS_COUNT", *access_power.counter_sources(counters, sim)]
+        except access_power.Failure as error:
+            fail(str(error))
+    stamp = os.path.join(sim, "counters.txt")
+    same = os.path.exists(harness) and open(harness).read() == HARNESS.lstrip() and os.path.exists(stamp) \
+        and open(stamp).read() == " ".join(counting)
     if same and os.path.exists(binary) and os.path.getmtime(binary) > os.path.getmtime(os.path.join(layout, "npd.v")):
         return binary
     open(harness, "w").write(HARNESS.lstrip())
@@ -262,10 +290,11 @@ def build_simulation(build, layout, out, threads):
                "--x-initial", "unique", "--trace-saif", "--trace-underscore",
                "--top-module", "power_window_tb", "-Mdir", os.path.join(sim, "obj"),
                "-o", "power_window_tb", netlist, cells, CLOCK_GATE, *scan_shift.SRAM_MODELS,
-               *bench_files(build), harness]
+               *bench_files(build), *counting, harness]
     started = time.time()
     if run(command, os.path.join(sim, "build.log")) != 0:
         fail("the simulation build failed, see %s/build.log" % sim)
+    open(stamp, "w").write(" ".join(counting))
     print("phase_power: simulation built in %.0f s" % (time.time() - started))
     return binary
 
@@ -294,8 +323,14 @@ def simulate_window(binary, build, out, window):
     saif = os.path.join(out, name + ".saif")
     tree_rates = fix_saif(raw, saif, start_ps, end_ps)
     os.remove(raw)
-    return {"start_ps": start_ps, "end_ps": end_ps, "seconds": time.time() - started, "saif": saif,
-            "tree_rates": tree_rates}
+    result = {"start_ps": start_ps, "end_ps": end_ps, "seconds": time.time() - started, "saif": saif,
+              "tree_rates": tree_rates}
+    if "ACCESS_EDGES" in text:
+        try:
+            result["access_counts"] = access_power.read_counts(text)
+        except access_power.Failure as error:
+            fail("window %s: %s" % (name, error))
+    return result
 
 
 NET_LINE = re.compile(r"\((\S+) \(T0 (\d+)\) \(T1 (\d+)\) \(TZ (\d+)\) \(TX (\d+)\)")
@@ -431,7 +466,58 @@ def summarize(window):
         fail("units outside every group: %s" % " ".join(sorted(missing)))
     window["groups"] = groups
     window["cycles"] = (window["end_ps"] - window["start_ps"]) / (PERIOD_NS * 1000.0)
+    window["rows"] = rows
     return window
+
+
+def count_macros(window, liberties):
+    """The window's SRAM macro power with each macro's internal power
+    counted by accesses, and its total with that in place of the analysis's
+    macro power, in mW."""
+    name = window["name"]
+    counts = window.get("access_counts")
+    if not counts:
+        fail("window %s has no access counts" % name)
+    rows = dict((row["name"], row) for row in window["rows"] if row["cell"] in liberties)
+    try:
+        names = access_power.match_instances(counts, rows)
+    except access_power.Failure as error:
+        fail("window %s: %s" % (name, error))
+    seconds = (window["end_ps"] - window["start_ps"]) * 1e-12
+    counted = 0.0
+    for instance, ports in counts.items():
+        row = rows[names[instance]]
+        for letter, port in ports.items():
+            if abs(port["window"][2] * 1e3 - window["end_ps"]) > 1000:
+                fail("window %s: the counters stopped at %.1f ns, the window at %.1f ns"
+                     % (name, port["window"][2], window["end_ps"] * 1e-3))
+            try:
+                priced = access_power.price_port(liberties[row["cell"]], letter, port, instance)
+            except access_power.Failure as error:
+                fail("window %s: %s" % (name, error))
+            counted += (priced["clock_j"] + priced["pins_j"]) / seconds
+        counted += row["switching"] + row["leakage"]
+    window["macro_mw"] = sum(row["total"] for row in rows.values()) * 1e3
+    window["counted_macro_mw"] = counted * 1e3
+    window["access_total_mw"] = window["total_mw"] - window["macro_mw"] + window["counted_macro_mw"]
+    return window
+
+
+def phase_means(windows, key):
+    """Each phase's power, weighted by cycles over the measured carriers."""
+    phases = {}
+    for phase in ("accumulation", "search"):
+        chosen = [w for w in windows if w["phase"] == phase]
+        if chosen:
+            cycles = sum(w["cycles"] for w in chosen)
+            phases[phase] = sum(w[key] * w["cycles"] for w in chosen) / cycles
+    return phases
+
+
+def mix_of(phases, reps):
+    accumulation_cycles = ACCUMULATION_CYCLES_PER_REPETITION * reps
+    return (phases["accumulation"] * accumulation_cycles + phases["search"] * SEARCH_CYCLES) \
+        / (accumulation_cycles + SEARCH_CYCLES)
 
 
 def rule(widths):
@@ -480,12 +566,7 @@ def report(windows, signoff_mw):
 
     # Phase power, weighted by cycles over the measured carriers
     mix = None
-    phases = {}
-    for phase in ("accumulation", "search"):
-        chosen = [w for w in windows if w["phase"] == phase]
-        if chosen:
-            cycles = sum(w["cycles"] for w in chosen)
-            phases[phase] = sum(w["total_mw"] * w["cycles"] for w in chosen) / cycles
+    phases = phase_means(windows, "total_mw")
     if len(phases) == 2:
         accumulation, search = phases["accumulation"], phases["search"]
         print("accumulation %.2f mW, search %.2f mW" % (accumulation, search))
@@ -525,6 +606,26 @@ def report(windows, signoff_mw):
     return mix
 
 
+def report_by_access(windows):
+    """Each window and phase with the SRAM macros counted by accesses."""
+    print()
+    print_table("Power by window with the SRAM macros counted by accesses (mW, typical, %.2f ns)" % PERIOD_NS,
+                ["window", "cycles", "macros, analysis", "macros, accesses", "total, analysis",
+                 "total, accesses"],
+                [[w["name"], "%.0f" % w["cycles"], "%.2f" % w["macro_mw"], "%.2f" % w["counted_macro_mw"],
+                  "%.2f" % w["total_mw"], "%.2f" % w["access_total_mw"]] for w in windows])
+    phases = phase_means(windows, "access_total_mw")
+    if len(phases) == 2:
+        print("by accesses: accumulation %.2f mW, search %.2f mW, %d-repetition mix %.2f mW" % (
+            phases["accumulation"], phases["search"], MIX_REPETITIONS, mix_of(phases, MIX_REPETITIONS)))
+    for w in windows:
+        if w["phase"] == "timed":
+            print("by accesses: %s %.2f mW over %.0f cycles" % (w["name"], w["access_total_mw"], w["cycles"]))
+        if w["phase"] == "whole":
+            print("by accesses: whole workload %.3f mW over %.0f cycles" % (w["access_total_mw"], w["cycles"]))
+    return phases
+
+
 # ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
@@ -545,7 +646,14 @@ def main():
     parser.add_argument("--report-only", action="store_true", help="tables from the last run's files")
     parser.add_argument("--reuse-saif", action="store_true",
                         help="keep the activity of windows that the last run left, simulate the rest")
+    parser.add_argument("--by-access", action="store_true",
+                        help="also give each window with the SRAM macros' internal power counted by accesses")
+    parser.add_argument("--selftest-within-accumulation", action="store_true",
+                        help="fail when the self-test counted by accesses draws more than the accumulation "
+                             "phase counted by accesses; implies --by-access")
     args = parser.parse_args()
+    if args.selftest_within_accumulation:
+        args.by_access = True
 
     build = os.path.abspath(args.build)
     out = os.path.abspath(args.out)
@@ -560,6 +668,13 @@ def main():
             fail("missing %s" % path)
     os.makedirs(out, exist_ok=True)
     state = os.path.join(out, "windows.json")
+    macros = sram_macros(build)
+    liberties = {}
+    if args.by_access:
+        try:
+            liberties = dict((macro, access_power.read_macro_liberty(macro)) for macro in macros)
+        except access_power.Failure as error:
+            fail(str(error))
 
     if args.report_only:
         windows = json.load(open(state))
@@ -577,17 +692,18 @@ def main():
                 windows.append({"name": "%s_%d" % (phase, index), "phase": phase, "index": index,
                                 "beats": workload[index]["beats"]})
 
-        binary = build_simulation(build, layout, out, args.threads)
+        binary = build_simulation(build, layout, out, args.threads, macros if args.by_access else None)
         if args.selftest:
             plusargs = args.selftest.split()
             start_ps, end_ps = selftest_instants(binary, build, out, plusargs)
             windows.append({"name": "selftest", "phase": "timed", "index": 0, "beats": 0,
                             "plusargs": plusargs, "from_ps": start_ps, "to_ps": end_ps})
         spef = typical_spef(layout, out)
-        libraries = sram_libraries(out)
+        libraries = sram_libraries(out, macros)
         kept = {}
         if args.reuse_saif and os.path.exists(state):
-            kept = dict((w["name"], w) for w in json.load(open(state)) if os.path.exists(w.get("saif", "")))
+            kept = dict((w["name"], w) for w in json.load(open(state)) if os.path.exists(w.get("saif", ""))
+                        and (w.get("access_counts") or not args.by_access))
         pending = [w for w in windows if w["name"] not in kept]
         with concurrent.futures.ThreadPoolExecutor(max_workers=args.threads) as pool:
             results = list(pool.map(lambda w: simulate_window(binary, build, out, w), pending))
@@ -596,8 +712,9 @@ def main():
             print("phase_power: %s simulated, %.0f s" % (window["name"], window["seconds"]))
         for window in windows:
             if window["name"] in kept:
-                for key in ("start_ps", "end_ps", "seconds", "saif", "tree_rates"):
-                    window[key] = kept[window["name"]][key]
+                for key in ("start_ps", "end_ps", "seconds", "saif", "tree_rates", "access_counts"):
+                    if key in kept[window["name"]]:
+                        window[key] = kept[window["name"]][key]
                 print("phase_power: %s kept from the last run" % window["name"])
         with concurrent.futures.ThreadPoolExecutor(max_workers=min(args.threads, 3)) as pool:
             list(pool.map(lambda w: power_window(layout, sdc, out, spef, libraries, w), windows))
@@ -608,6 +725,10 @@ def main():
         summarize(window)
     signoff_mw = json.load(open(args.signoff))["figures"]["power_mw"] if args.signoff else None
     mix = report(windows, signoff_mw)
+    if args.by_access:
+        for window in windows:
+            count_macros(window, liberties)
+        access_phases = report_by_access(windows)
 
     # Coverage floor
     short = [w["name"] for w in windows if min(coverage(w)) < COVERAGE_FLOOR
@@ -632,6 +753,16 @@ def main():
                                                                              args.selftest_limit))
         print("phase_power: the self-test draws %.2f mW, within %.2f mW" % (chosen[0]["total_mw"],
                                                                            args.selftest_limit))
+    if args.selftest_within_accumulation:
+        chosen = [w for w in windows if w["phase"] == "timed"]
+        if not chosen or "accumulation" not in access_phases:
+            fail("no self-test or accumulation window, so the self-test's bound is unknown")
+        selftest, bound = chosen[0]["access_total_mw"], access_phases["accumulation"]
+        if selftest > bound:
+            fail("the self-test draws %.2f mW by accesses, over the accumulation phase's %.2f mW by accesses"
+                 % (selftest, bound))
+        print("phase_power: the self-test draws %.2f mW by accesses, within the accumulation phase's %.2f mW"
+              % (selftest, bound))
     return 0
 
 
