@@ -123,7 +123,8 @@ define stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
-FLOW_COMMON := flow/config.tcl flow/config_125.tcl flow/config_compact.tcl flow/config_bist.tcl flow/setup.tcl \
+FLOW_COMMON := flow/config.tcl flow/config_125.tcl flow/config_compact.tcl flow/config_bist.tcl flow/config_sp.tcl \
+               flow/setup.tcl \
                tools/tools.mk
 
 # ----------------------------------------------------------------------------

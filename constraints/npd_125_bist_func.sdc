@@ -15,5 +15,5 @@ source constraints/npd_125_func.sdc
 # the macros at slow (0.85 ns), from the collar's clock pin; the macro's own
 # clock insertion is left out and only adds margin.
 set bist_enable_setup 0.85
-set bist_enable_pins  [get_pins -hierarchical {*/A_BIST_EN */B_BIST_EN}]
+set bist_enable_pins  [get_pins -hierarchical {*/?_BIST_EN}]
 set_max_delay [expr {$core_period - $setup_margin - $bist_enable_setup}] -to $bist_enable_pins

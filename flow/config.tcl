@@ -133,6 +133,9 @@ set read_flop_gap     ""
 # Self-test pin registers (release 3.1) beside the BIST pins that they
 # drive, at this gap outside the macro, if set
 set collar_gap        ""
+# Buffers that synthesis or repair put between a pin register and its BIST
+# pins are followed, and moved beside the pins with it
+set collar_buffers    0
 
 # Spare cells, about 1% of the logic cells, in groups on a grid over the
 # logic band

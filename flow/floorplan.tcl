@@ -121,8 +121,13 @@ foreach layer $keepout_layers {
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
+# The macro sits in its wrapper, or in a generate block of it that picks the
+# macro type.
 foreach name [concat $north_macros $east_macros $south_macros] {
-  set cells [get_cells ${name}?u_macro]
+  set cells [get_cells -quiet ${name}?u_macro]
+  if {[llength $cells] == 0} {
+    set cells [get_cells -quiet ${name}?g_macro?u_macro]
+  }
   if {[llength $cells] != 1} {
     error "Floorplan: expected one macro for $name, found [llength $cells]"
   }

@@ -4,9 +4,13 @@
 # Macro data pins, their read registers and clocks
 # ============================================================================
 import argparse
+import os
 import re
 import sys
 from collections import defaultdict
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from check_floorplan import read_settings  # noqa: E402
 
 UNESCAPE = re.compile(r"\\(.)")
 
@@ -123,6 +127,14 @@ def read_pin_caps(path, cells):
     return caps
 
 
+def planned_macros(config):
+    """Wrapper names of the macros that the flow's settings place."""
+    settings = read_settings(config)
+    if settings.get("macro_plan"):
+        return settings["macro_plan"].split()[::4]
+    return [name for group in ("north", "east", "south") for name in settings["%s_macros" % group].split()]
+
+
 def read_arrivals(path):
     arrivals = {}
     with open(path) as sinks:
@@ -143,6 +155,7 @@ def main():
     parser.add_argument("--max-distance", type=float, default=100.0, help="um")
     parser.add_argument("--max-load", type=float, default=15.0, help="fF")
     parser.add_argument("--min-lead", type=float, default=0.3, help="ns")
+    parser.add_argument("--config", default="flow/config.tcl", help="the flow's settings")
     args = parser.parse_args()
 
     sizes, pins = read_lef_sizes_and_pins(args.lef)
@@ -150,8 +163,9 @@ def main():
     caps = read_spef_caps(args.spef)
     arrivals = read_arrivals(args.sinks)
     macros = {name: item for name, item in components.items() if item[0].startswith("RM_IHPSG13")}
-    if len(macros) != 8:
-        sys.exit(f"bank_reads: {len(macros)} macros in the DEF, expected 8")
+    planned = planned_macros(args.config)
+    if len(macros) != len(planned):
+        sys.exit(f"bank_reads: {len(macros)} macros in the DEF, expected {len(planned)}")
     flop_masters = {components[name][0] for name in components if "rdata" in name}
     pin_caps = read_pin_caps(args.lib, flop_masters)
 

@@ -11,6 +11,9 @@ broken on purpose and each copy must fail.
 """
 
 import argparse
+import contextlib
+import copy
+import io
 import json
 import math
 import os
@@ -441,6 +444,10 @@ class Checker:
                 self.fail("outline aspect %.3f lies outside %s to %s" % (aspect, s["aspect_min"], s["aspect_max"]))
         elif abs(aspect - float(s["aspect_ratio"])) > 0.01:
             self.fail("outline aspect %.3f is not %s" % (aspect, s["aspect_ratio"]))
+        if s.get("die_area_max"):
+            self.note("die area %.0f um2, at most %s" % (width * height, s["die_area_max"]))
+            if width * height > float(s["die_area_max"]):
+                self.fail("die area %.0f um2 is over %s um2" % (width * height, s["die_area_max"]))
 
         # A keep-out of its own side must still hold the square of a quarter
         # of the height that the requirement asks for.
@@ -784,8 +791,8 @@ def run_checks(settings, floorplan_def, placed_def, chain_file):
 HALF_TURN = {"N": "S", "S": "N", "E": "W", "W": "E", "FN": "FS", "FS": "FN", "FE": "FW", "FW": "FE"}
 FAULTS = {
     "macro turned round": ("def", "turns its pins away", lambda text: re.sub(
-        r"(u_bgbuf_p1_l0\S*\s+\S+\s+\+\s+FIXED\s+\([^)]*\)\s+)(\w+)",
-        lambda m: m.group(1) + HALF_TURN[m.group(2)], text, count=1)),
+        r"(%s\S*\s+\S+\s+\+\s+FIXED\s+\([^)]*\)\s+)(\w+)" % re.escape(TURNED[0]),
+        lambda m: m.group(1) + HALF_TURN[m.group(2)], text, count=1) if TURNED[0] else None),
     "pin on the north edge": ("def", "north", lambda text: re.sub(
         r"(- report_valid \+ NET .*?\+ (?:PLACED|FIXED) \(\s*)(-?\d+)\s+(-?\d+)(\s*\)\s+)\w+",
         lambda m: "%s%d %d%sN" % (m.group(1), int(m.group(2)) // 2, DIE_TOP[0] - 100, m.group(4)),
@@ -802,12 +809,16 @@ FAULTS = {
         settings, keepout_side="%.2f" % SHORT_SIDE[0])),
     "outline outside its aspect range": ("settings", "outline aspect", lambda settings: dict(
         settings, aspect_min="%.2f" % (ASPECT[0] + 0.02), aspect_max="%.2f" % (ASPECT[0] + 0.10))),
+    "die over its area limit": ("settings", "die area", lambda settings: dict(
+        settings, die_area_max="%.0f" % (DIE_AREA[0] - 1000)) if settings.get("die_area_max") else None),
     "channel closed at both ends": ("def", "closed at both ends", lambda text: moved(text, CHANNEL_MOVE[0])),
 }
+TURNED = ["u_bgbuf_p1_l0"]
 DIE_TOP = [0]
 KEEPOUT_POINT = [(0, 0)]
 SHORT_SIDE = [0.0]
 ASPECT = [0.0]
+DIE_AREA = [0.0]
 HALO_MOVE = [None]
 CHANNEL_MOVE = [None]
 
@@ -828,6 +839,25 @@ def macro_boxes(layout):
         if macro and macro["block"] and x is not None:
             found.append((name, (x, y), placed_box(x, y, orient, *macro["size"])))
     return found
+
+
+def turn_target(layout, settings):
+    """The macro that the pin check must catch when turned round:
+    u_bgbuf_p1_l0, or where its pins would still face the core turned round,
+    the first macro whose turned pins face no room for a row."""
+    names = [name for name, master, *_ in layout.components
+             if LEF.macros.get(master, {}).get("block")]
+    names.sort(key=lambda name: not name.startswith("u_bgbuf_p1_l0"))
+    for target in names:
+        turned = copy.copy(layout)
+        turned.components = [(name, master, status, x, y, HALF_TURN.get(orient, orient) if name == target else orient)
+                             for name, master, status, x, y, orient in layout.components]
+        checker = Checker(settings, quiet=True)
+        with contextlib.redirect_stdout(io.StringIO()):
+            checker.check_macros(turned)
+        if any(target in fault and "turns its pins away" in fault for fault in checker.faults):
+            return target
+    return None
 
 
 def halo_move(layout, halo):
@@ -901,7 +931,9 @@ def fault_test(settings, floorplan_def, placed_def, chain_file):
     KEEPOUT_POINT[0] = (int((keepout[0] + 20) * layout.dbu), int((keepout[1] + 20) * layout.dbu))
     SHORT_SIDE[0] = height / 4 - float(settings["row_height"])
     ASPECT[0] = (layout.die[2] - layout.die[0]) / height
+    DIE_AREA[0] = (layout.die[2] - layout.die[0]) * height
     HALO_MOVE[0] = halo_move(layout, halo)
+    TURNED[0] = turn_target(layout, settings)
     need = 2 * halo + float(settings["row_height"])
     CHANNEL_MOVE[0] = channel_move(layout, checker, halo, need)
     originals = {"def": layout.text, "chains": open(chain_file).read(), "settings": settings}

@@ -46,11 +46,16 @@ def read_def(def_path, map_path, lefs, gds_files):
 # Checks
 # ----------------------------------------------------------------------------
 def empty_cells(layout, top, allowed):
-    """Cells under the top that hold no shape and no instance."""
+    """Cells under the top that hold no shape and no instance.
+
+    Two macros' layouts may define a cell of the same name, and the second
+    copy is read with a suffix ($1), which the allowed names ignore.
+    """
     empty = []
     for index in top.called_cells():
         cell = layout.cell(index)
-        if cell.is_empty() and not (allowed and re.fullmatch(allowed, cell.name)):
+        name = re.sub(r"\$\d+$", "", cell.name)
+        if cell.is_empty() and not (allowed and re.fullmatch(allowed, name)):
             empty.append(cell.name)
     return sorted(empty)
 

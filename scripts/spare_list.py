@@ -45,7 +45,7 @@ TREE_DEPTH_LIMIT = 64
 # Registers that a metal fix may touch
 FLOP = re.compile(r"sg13g2_\w*df\w*$")
 LOCKUP = re.compile(r"scan_lockup_\d+$")
-MACRO = re.compile(r"u_\w+\.u_macro$")
+MACRO = re.compile(r"u_\w+\.(g_macro\.)?u_macro$")
 READ_PINS = ("A_DOUT", "B_DOUT")
 REPORT_PORT = re.compile(r"report_(data\[\d+\]|valid)$")
 PORT_BUFFER_LIMIT = 4

@@ -42,7 +42,7 @@ UNITS = [
     ("regs",      r"u_regs",               "Register file",             "#00c8e6"),
     ("mbist",     r"u_mbist",              "Self-test controller",      "#fabed4"),
     ("bgbuf",     r"u_bgbuf_p\d_l\d",      "Beam-group bank wrappers",  "#808000"),
-    ("accbank",   r"u_accbank_l\d_h\d",    "Accumulator bank wrappers", "#469990"),
+    ("accbank",   r"u_accbank_l\d(_h\d)?", "Accumulator bank wrappers", "#469990"),
     ("reset",     r"u_reset_sync_\w+",     "Reset synchronizers",       "#ffb000"),
     ("top",       r"npd",                  "Top module logic",          "#000000"),
 ]
