@@ -82,6 +82,7 @@ POWER_TOML := signoff/$(DESIGN)_power_sp.toml
 SELFTEST_CONFIG := signoff/$(DESIGN)_125_sp_selftest.toml
 SELFTEST_POWER  := signoff/$(DESIGN)_power_sp_selftest.toml
 FOOTPRINT  := sp/footprint-4.0.txt
+KEEPOUT    := 1441.44,827.82,1834.56,1220.94
 else
 CONFIG    := signoff/$(DESIGN).toml
 PLACED    := $(BUILD)
@@ -716,9 +717,9 @@ selftest-power-faults:
 	python3 scripts/drop_share.py $(SELFTEST_OUT)/report.json --share $(DROP_SHARE) --power-limit $(SELFTEST_LIMIT) \
 	  --fault-test
 
-# A drop-in's outline, pins, macros and keep-out against release 3.0's
-# (PIN_STAGE=place before routing), and a copy with a pin moved, which must
-# fail
+# The outline, pins, macros and keep-out against a released footprint:
+# release 3.0's for the drop-in 3.1, release 4.0's own for 4.0 (PIN_STAGE=place
+# before routing); and a copy with a pin moved, which must fail
 FOOTPRINT ?= compact/footprint-3.0.txt
 PIN_STAGE ?= final
 
