@@ -195,3 +195,42 @@ or a step of the flow. The findings are listed in the following table.
 |      | lockstep draw about 39 mW in the macros      |          | self-test run.                               | self-test window, ``FIGURE               |
 |      | alone.                                       |          |                                              | mbist_cycles`` (runs 43 and 46)          |
 +------+----------------------------------------------+----------+----------------------------------------------+------------------------------------------+
+
+2 Release 4.0
+=============
+
+The plan's release 4.0 section was reviewed once more, by one reviewer who had
+no part in it and worked the access schedule, the self-test and the outline
+through cycle by cycle and against the kit's LEF and Liberty. Its three
+findings are numbered S1 to S3 of that review, apart from release 1.0's S
+findings above, and are listed in the following table.
+
++------+----------------------------------------------+----------+----------------------------------------------+------------------------------------------+
+| ID   | Failing case                                 | Severity | Fix, or reason for none                      | Covered by                               |
++======+==============================================+==========+==============================================+==========================================+
+| S1   | A pair read for its even beam in 2k + 2 and  | high     | The pair's read is issued in 2k + 1 and the  | The wrapper's assertion that no bank is  |
+|      | written in 2k + 6 puts the reads of pairs 2  |          | read register loads two edges later, so      | read and written in one cycle, which the |
+|      | and 3 on the cycles of the writes of pairs 0 |          | reads fall in odd cycles and writes in even  | planted fault acc_write_on_read_cycle    |
+|      | and 1 on one single-port accumulator bank,   |          | ones, five apart (plan, section 14.3). At    | fails; stretched slots of odd and even   |
+|      | in every slot that adds, at both LANES       |          | LANES = 2 the pacing keeps slots an even     | counts in +test=stalls and +test=gaps at |
+|      | values.                                      |          | distance apart.                              | LANES 1 and 2 (make sp-lane-latency)     |
++------+----------------------------------------------+----------+----------------------------------------------+------------------------------------------+
+| S2   | The failing-bit fields stay 5 bits wide for  | medium   | The failing-bit fields of TEST_RECORD and    | Bench: check mode at bit 45 of           |
+|      | 64-bit and 48-bit words. A stuck bit 40 of   |          | TEST_CHECK_AT are bits 21:16 (interface,     | u_bgbuf_p1_l1 address 254                |
+|      | u_accbank_l0 is recorded as bit 8, which     |          | section 12.1).                               | (+test=threshold) and bit 40 of          |
+|      | points at the even beam, and the check mode  |          |                                              | u_accbank_l1 address 509 (+test=ties)    |
+|      | cannot aim at bits 32 to 63.                 |          |                                              | with the whole record read back; make    |
+|      |                                              |          |                                              | sp-mbist-faults, five faults at bits 32  |
+|      |                                              |          |                                              | to 63                                    |
++------+----------------------------------------------+----------+----------------------------------------------+------------------------------------------+
+| S3   | At an aspect of 1.45 a 2.22 mm² die is 1,794 | low      | The aspect lies between 1.47 and 1.60 (1.503 | make sp-check-floorplan (aspect, die     |
+|      | um wide and the keep-out starts at 1,401 um, |          | chosen); the north strip's halo ends 33.84   | area, halos and keep-out), which fails   |
+|      | inside the north strip's halo, which ends at |          | um short of the keep-out.                    | on the planted fault macro_in_halo       |
+|      | 1,407.4 um.                                  |          |                                              |                                          |
++------+----------------------------------------------+----------+----------------------------------------------+------------------------------------------+
+
+The reviewer found the rest of what it worked through sound: the macro and
+outline arithmetic, the column below the keep-out, pin room on each edge, the
+beam-group buffer's parities at group boundaries and stretched slots, the
+latency, the search's cycles, the self-test's cycles, the access energies and
+the bank-read timing.

@@ -733,6 +733,17 @@ Release    Change                   Reason
            ``npd_regs``,
            ``npd_sram_sp``,
            ``npd_sram_tp``
+4.0        ``sp/rtl.patch``:        Single-port banks that hold two beams a word, their access
+           ``npd_sram_sp``,         schedule, the search's pair reads, even slot distances at
+           ``npd_lane``,            two lanes, and the self-test on six macros with 6-bit
+           ``npd_corner_turn``,     failing-bit fields and ``ID`` 0x4E504434 (section 14).
+                                    ``npd_sram_tp`` is removed.
+           ``npd_timing_search``,
+           ``npd_sequencer``,
+           ``npd_mbist``,
+           ``npd_mbist_collar``,
+           ``npd_regs``,
+           ``npd_pkg``, ``npd``
 =========  =======================  ==========================================================
 
 10 Release 2.0: the 125 MHz grade
