@@ -592,3 +592,112 @@ Each test takes 0.33 ms, so a wafer-sort program of two checks and the plain
 test takes about 1 ms. The self-test does not test the macros' bit mask,
 port A's writes and port B's reads of the two-port macros, or the
 logic around the macros, which scan covers.
+
+12 Changes in release 4.0
+=========================
+
+Release 4.0 is release 3.1 with every SRAM bank on a single-port macro that
+holds two beams a word, in a smaller outline. Every report word of a window is
+the same bit for bit, and the clocks, the port budgets, the cycle counts and
+the register map are release 3.1's, but for the self-test's macro fields, the
+width of its bit fields and ``ID``, which reads 0x4E504434. The ports keep
+their edges and their order at new positions, so the macro is not a drop-in
+for release 3.1.
+
+12.1 Register map
+-----------------
+
+The changed registers are listed in the following table. All other
+registers, fields and reset values are those of sections 4 and 11.1.
+
+=================  ===============  ======  ===========================================================  ==========
+Offset             Name             Access  Bits                                                         Reset
+=================  ===============  ======  ===========================================================  ==========
+0x000              ID               RO      31:0 = 0x4E504434                                            0x4E504434
+0x014              TEST_STATUS      mixed   0 BUSY (RO), 1 DONE (RO), 2 PASS (RO), 3 START_PENDING       0
+                                            (RO), 4 REFUSED (W1C), 5 ABORTED (W1C), 13:8 FAIL (RO)
+0x018              TEST_RECORD      RO      8:0 ADDRESS, 12:10 ELEMENT, 13 BACKGROUND, 21:16 BIT,         0
+                                            26:24 MACRO
+0x01C              TEST_CHECK       RW      0 ENABLE, 6:4 MACRO, 10:8 ELEMENT, 12 BACKGROUND              0
+0x020              TEST_CHECK_AT    RW      8:0 ADDRESS, 21:16 BIT                                        0
+=================  ===============  ======  ===========================================================  ==========
+
+``BIT`` is 6 bits wide in both registers, so that a fail in bits 32 to 63 of an
+accumulator word, or 24 to 47 of a beam-group word, is recorded at its own bit
+and the check mode can aim at the odd beam's half of a word. ``TEST_STATUS``
+bits 15:14 read 0. The six macros are numbered as in the following table.
+``FAIL`` bit 8 + m and the ``MACRO`` fields use these numbers. A ``MACRO`` of 6
+or 7 names no macro.
+
+======  ===================  ===================================  ======  ====
+Number  Instance             Macro                                Words   Bits
+======  ===================  ===================================  ======  ====
+0       ``u_bgbuf_p0_l0``    ``RM_IHPSG13_1P_256x48_c2_bm_bist``   256     48
+1       ``u_bgbuf_p0_l1``    ``RM_IHPSG13_1P_256x48_c2_bm_bist``   256     48
+2       ``u_bgbuf_p1_l0``    ``RM_IHPSG13_1P_256x48_c2_bm_bist``   256     48
+3       ``u_bgbuf_p1_l1``    ``RM_IHPSG13_1P_256x48_c2_bm_bist``   256     48
+4       ``u_accbank_l0``     ``RM_IHPSG13_1P_512x64_c2_bm_bist``   512     64
+5       ``u_accbank_l1``     ``RM_IHPSG13_1P_512x64_c2_bm_bist``   512     64
+======  ===================  ===================================  ======  ====
+
+12.2 Algorithm and schedule
+---------------------------
+
+Each macro is tested over every word, 256 or 512, with the elements of section
+11.2 and both backgrounds. The checkerboard rule of section 11.2 applies to
+every bit of the word, so that bit i of the word at address a takes v XOR
+(i mod 2) XOR (a mod 2) over 48 or 64 bits. Every macro is single-port, and a
+read-write element reads and then writes each address in two cycles. A
+beam-group macro thus takes 2 x 10 x 256 = 5,120 cycles and an accumulator
+macro 10,240.
+
+One accumulator macro and one beam-group macro are tested at the same time.
+The accumulator macros are tested in the order 4, 5 and the beam-group macros
+in the order 0, 1, 2, 3, both sequences starting together, so the test takes
+20,480 access cycles. The time from the write of ``TEST_CMD`` to ``DONE`` is
+given in the plan, section 14, and the supply current in the integration
+notes. A check aimed at an address or a bit that the chosen macro does not
+have (an address above 255 or a bit above 47 on a beam-group macro) matches no
+read, and the test passes.
+
+Everything else of section 11 holds: the start and its refusals, the results
+and the first-fail record, the check mode, the resets and their order, and the
+procedures of section 11.7. A test takes 0.16 ms. A wafer-sort program
+should aim its checks at a macro of each type, at a down element, in the
+checkerboard, at a high address and at a bit above 31.
+
+12.3 Pins
+---------
+
+The die is 1,834.56 by 1,220.94 um. The ports keep release 3.0's edges,
+layers and order, at the positions listed in the following table, in um from
+the die's southwest corner along each edge (``python3 scripts/pin_order.py``
+on the final DEF).
+
+=======================  =========  =====  ==============  ==================
+Port                     Direction  Edge   Layers          Position (um)
+=======================  =========  =====  ==============  ==================
+``replay_carrier[2:0]``  input      west   Metal3, Metal5  285.18 to 289.38
+``replay_data[319:0]``   input      west   Metal3, Metal5  291.06 to 929.04
+``replay_ready``         output     west   Metal5          931.14
+``replay_sop``           input      west   Metal3          933.24
+``replay_valid``         input      west   Metal5          935.34
+``clk_cfg``              input      south  Metal2          9.60
+``clk_core``             input      south  Metal4          10.56
+``rst_cfg_n``            input      south  Metal2          12.00
+``rst_core_n``           input      south  Metal4          12.96
+``s_axi_*``              both       south  Metal2, Metal4  13.92 to 119.52
+``scan_en``              input      south  Metal2          120.48
+``scan_in[7:0]``         input      south  Metal2, Metal4  121.44 to 128.64
+``scan_mode``            input      south  Metal4          129.60
+``scan_out[7:0]``        output     south  Metal2, Metal4  130.56 to 137.76
+``report_data[63:0]``    output     east   Metal3, Metal5  219.66 to 345.66
+``report_ready``         input      east   Metal3          347.76
+``report_valid``         output     east   Metal5          349.86
+=======================  =========  =====  ==============  ==================
+
+The south pins are release 3.0's. The replay port moves 53 um south with the
+lower die, and the report port lies on the east edge between the south strip
+and the column of beam-group banks, 478 um below the keep-out. No pin lies on
+the north edge or beside the keep-out. The clock insertion, the abstract and
+the supply feed points are given in the integration notes, section 18.

@@ -1,5 +1,5 @@
 =======================================================
-Run 50: first layouts of release 4.0 in its new outline
+Run 51: first layouts of release 4.0 in its new outline
 =======================================================
 
 1 Run
@@ -37,7 +37,7 @@ In A the column's channel carries the read registers, the collars' pin
 registers and the data and address nets of two 48-bit banks, half as many wires
 again as release 3.1's 32-bit channels through the same mouth. Its wires
 averaged 0.78 of the tracks, with a 95th percentile of 1.28
-(``runs/img/50-congestion-a.png``). B cured the mouth, but the timing search's
+(``runs/img/51-congestion-a.png``). B cured the mouth, but the timing search's
 nets then passed the column in the 1.6 um strip east of it, where Metal4 has 3
 tracks a GCell, as in release 3.0's run 32. C kept 6.40 um without rows east of
 the column and routed without overflow. Its spare grid ended at the column's
@@ -59,7 +59,7 @@ second time with a suffix; the allowed names now ignore it.
 
 The congestion of D's trial, worst layer of each GCell (mean and 95th
 percentile of wires), is given in the following table
-(``runs/img/50-congestion.png``).
+(``runs/img/51-congestion.png``).
 
 ========================  =============  =============  ============
 Region                    Run A          Run D          Release 3.0
@@ -88,7 +88,7 @@ The worst path at both stages lies inside the timing search, from the odd
 half of the held A6 word to the metric's sum, the new pair-read logic, not a
 wire across the die. The placer, which has no regions, put the search in the
 southeast below the column and the lane in the northeast under
-``u_bgbuf_p0_l1`` (``runs/img/50-place.png``), not between the accumulator
+``u_bgbuf_p0_l1`` (``runs/img/51-place.png``), not between the accumulator
 banks as the plan drew it, and timing meets there.
 
 Of D's layout::
@@ -100,4 +100,4 @@ The read registers lie 15 to 39 um from their data pins, with at most 13.1 fF
 on a pin. The farthest register lies 228.8 um from a spare group. Scan has 8
 chains of 647 and 648 flops. Run at eight threads from a clean tree, the
 layout's final DEF and GDS are byte-equal to D's at four (3186c667... and
-7f0bb1e2...). Power, drop, DRC and LVS were not run here (run 51).
+7f0bb1e2...). Power, drop, DRC and LVS were not run here (run 52).
