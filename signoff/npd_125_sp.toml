@@ -59,11 +59,12 @@ patch   = "lp/faults/report_valid_reset.patch"
 command = "make xprop"
 says    = "XPROP report_valid is x"
 
-# Lane latency bench: lane clock gate closing with products in flight
+# Lane latency bench: lane clock gate closing with products in flight, so
+# the last pairs' writes come late
 [[fault]]
 patch   = "lp/faults/lane_gate_closes_early.patch"
 command = "make lane-latency"
-says    = "belongs to no slot"
+says    = "written 6 cycles after its read"
 
 # Drain bench: three stages added upstream of the lanes, drain wait left at 8
 [[fault]]
@@ -93,7 +94,7 @@ says    = "GATE FAIL u_mbist.u_clock_gate"
 # cycle
 [[fault]]
 patch   = "sp/faults/acc_write_on_read_cycle.patch"
-command = "bash tb/run_bench.sh workload"
+command = "bash tb/run_bench.sh workload || { grep 'Assertion failed' build/bench/test=workload.log; exit 1; }"
 says    = "read and write in one cycle"
 
 # Abstract check: obstructions left over the keep-out
