@@ -1617,3 +1617,341 @@ with via stacks on the rails that it crosses, except within 20 um of the
 lower channel, whose mouth they crowded (``flow/pdn.tcl``, ``rail_feeds``).
 The supply pins, and with them the feed points of release 3.0, stay as they
 are. The drop on the workload is 0.063% on VDD and 0.049% on VSS (run 43).
+
+14 Release 4.0: single-port banks in a smaller outline
+======================================================
+
+14.1 Release
+------------
+
+The eight macros of release 3.1 take 921,480 um², 35% of its die, and the
+four two-port accumulator banks alone take 602,600 um² while they use 384 of
+their 512 words. The beam-group banks use 24 of their 32 bits. Release 4.0 is
+release 3.1 with every bank on a single-port macro of the kit that holds two
+beams a word, in a new outline of at most 2,240,000 um². The detections at
+the ports are bit for bit those of release 3.1, and the clocks, port budgets,
+cycle figures, latency bound, scan, clock gates, self-test rules, spare rules
+and the power goal of 22.5 mW are release 3.1's. The register map changes only
+in the self-test's macro fields, the width of its bit fields and ``ID``, which
+reads 0x4E504434 (interface, section 12). The sign-off level is
+``npd_125_sp``, with the limits of ``npd_125_bist``, the new die area and a
+goal on the self-test's cycles. Make builds it in a copy of its own with
+release 3.1's patches and ``sp/rtl.patch`` and ``sp/bench.patch``
+(``make sp-TARGET``).
+
+14.2 Memories
+-------------
+
+The six macros are listed in the following table. Here k is the beam pair
+within the bank's lane (0 to 3), c the candidate and s the subcarrier, and hop
+is 0 for distance 1 and 1 for distance 6.
+
+==================  ===================================  =================================  ==============================  ==========
+Bank                Macro                                Instances                          Word and address                Words used
+==================  ===================================  =================================  ==============================  ==========
+Beam-group buffer   ``RM_IHPSG13_1P_256x48_c2_bm_bist``  ``u_bgbuf_p0_l0``,                 beams 2k (23:0) and 2k + 1      192 of 256
+                    (596.48 x 118.78 um)                 ``u_bgbuf_p0_l1``,                 (47:24) of one subcarrier,
+                                                         ``u_bgbuf_p1_l0``,                 each {Q12, I12}. Address
+                                                         ``u_bgbuf_p1_l1``                  s x 4 + k
+Accumulators        ``RM_IHPSG13_1P_512x64_c2_bm_bist``  ``u_accbank_l0``,                  beams 2k (31:0) and 2k + 1      384 of 512
+                    (784.48 x 191.34 um)                 ``u_accbank_l1``                   (63:32) of one candidate and
+                                                                                            hop distance, each {Q16, I16}.
+                                                                                            Address hop x 192 + c x 4 + k
+==================  ===================================  =================================  ==============================  ==========
+
+The six macros take 583,604 um², 37% less than release 3.1's eight. One
+wrapper, ``npd_sram_sp``, serves both macros, picked by its size parameters,
+so each macro's path is ``u_NAME.g_macro.u_macro``. It takes separate read and
+write requests, drives ``A_REN`` from the read request alone, so that a write
+leaves the macro's output as it was, and registers the read data at the macro
+pins behind a clock gate, with no logic between. The beam-group wrapper loads
+its read register one edge after the read, as in release 3.1. The accumulator
+wrapper loads it two edges after the read, since the macro holds its output
+until its next read. By the kit's typical Liberty a pair of beams costs 86 pJ in
+the beam-group buffer (one 48-bit write and one read) against 157 pJ for two
+beams on the 512x32 macros, and 149 pJ in the accumulators against 157 pJ on
+the two-port banks.
+
+14.3 Access schedule
+--------------------
+
+A single port reads or writes once a cycle, so no bank may be read and written
+in one cycle. Each lane still takes one beam a cycle, and the beams of a pair
+come in consecutive cycles, the even one first. The corner turn gives each lane
+its beam of the previous cycle beside the current one, so the lane writes the
+pair to the beam-group buffer in the odd beam's cycle, and reads the previous
+group's pair in the even beam's cycle. The read register holds that pair for
+both beams' products.
+
+With release 3.1's stages a beam issued in cycle t is read in t + 2, added in
+t + 4 and written in t + 5. A pair issued in cycles 2k and 2k + 1 read for its
+even beam would therefore be read in 2k + 2 and written in 2k + 6, and the
+reads of pairs 2 and 3 would meet the writes of pairs 0 and 1 (design review,
+S1). The pair's accumulator read is therefore issued one cycle earlier, in
+2k + 1, and the read register loads two edges later, so that it holds the pair
+in 2k + 4 for the even beam's add and in 2k + 5 for the odd beam's. The even
+beam's sum waits one cycle, and the pair is written in 2k + 6. Accumulator
+reads thus fall in odd cycles and writes in even ones, five cycles apart. The
+schedule of one lane's banks in a slot at ``LANES`` = 1 is given in the
+following table (slot cycles, beams 0 to 7 on ``u_accbank_l0``; beams 8 to 15
+take the same pattern eight cycles later on ``u_accbank_l1``).
+
+================================  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==
+Slot cycle                        0   1   2   3   4   5   6   7   8   9   10  11  12
+================================  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==
+Beam issued                       0   1   2   3   4   5   6   7
+Beam-group read, previous parity  p0      p1      p2      p3
+Beam-group write, own parity          p0      p1      p2      p3
+Accumulator read                      p0      p1      p2      p3
+Accumulator read register                     p0  p0  p1  p1  p2  p2  p3  p3
+Add (even, odd beam)                          a0  b0  a1  b1  a2  b2  a3  b3
+Accumulator write                                         p0      p1      p2      p3
+================================  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==  ==
+
+Here pk is pair k, ak its even beam and bk its odd beam. At ``LANES`` = 1 each
+accumulator bank is busy for half of the slot and idle for the other half, so a
+slot that a late beat stretches may start in any cycle. At ``LANES`` = 2 each
+lane's accumulator bank is read or written in every cycle of the slot, and its
+last write (cycle 12) falls in the next slot's cycle 4. A stretched slot must
+then start an even number of cycles after the one before, or its reads meet
+the previous slot's writes. The sequencer's pacing rule of section 3.1 keeps
+that distance even at two lanes. A late fifth beat that would end an odd
+distance is taken one cycle later. At one lane the pacing is release 3.1's.
+
+In the beam-group buffer reads fall in even cycles and writes in odd ones,
+each on its own parity. The last slot of a group writes its parity in odd
+cycles, and the next slot, the first of the next group, reads that parity in
+even cycles, so the group-boundary rule of section 4 holds. Each
+accumulator's first write in a carrier stores and does not add, and both beams
+of a pair have their first write in the same slot. The wrapper holds an RTL
+assertion that no bank sees a read and a write request in one cycle. A planted
+fault that moves the pair's write onto a read's cycle fails it in the
+workload run (sign-off fault ``sp/faults/acc_write_on_read_cycle.patch``).
+
+14.4 Latency, drain and search
+------------------------------
+
+The last beam of a lane is odd, and its sum is written in its own cycle
+t + 5 as in release 3.1, so the latency keeps its figure of 27 cycles at
+``LANES`` = 1 (bound 32) and 19 at ``LANES`` = 2 (bound 24), and no stage is
+added upstream of the lanes, so the drain count stays 7 (``make
+sp-lane-latency``).
+
+The timing search reads the A1 and A6 words of a beam pair from the lane's one
+bank, the A6 word first and the A1 word two cycles later, and holds both
+64-bit words for the 128 bins of the pair's two beams. The first pair's two
+reads add three cycles to the search's start, so a window's search takes
+49,218 cycles on the workload (release 3.1: 49,215), within the 50,000 of the
+target.
+
+14.5 Self-test
+--------------
+
+The six macros keep release 3.1's controller, collars and rules (section 13):
+March C- over every word with the solid background and the checkerboard, the
+macros' own BIST pins, the ``BIST_EN`` timing and mode changes, the gate, the
+check mode and the sticky bits. Every macro is now single-port, so each
+read-write element reads and then writes an address in two cycles. The
+two-port interplay of design review B1 has no macro left to apply to. The
+collar takes the address and word widths of its macro (8 and 48 bits, or 9 and
+64) and compares the whole read register. The failing-bit fields of the
+first-fail record and of the check mode's target are 6 bits wide, so that a
+fail in bits 32 to 63 is recorded at its own bit and the check mode can aim at
+the odd beam's half of a word (design review, S2). Through a self-test the read
+register's gate is open in every cycle, so the accumulator wrapper's later load
+in function changes nothing in the test's pipeline.
+
+A beam-group macro takes 2 x 10 x 256 = 5,120 cycles and an accumulator macro
+10,240. The controller has an accumulator engine, which tests macros 4 and 5
+in turn, and a beam-group engine, which tests macros 0 to 3 in turn. Both
+start together and end together after 20,480 access cycles, so one macro of
+each type runs at any time. The two accumulator macros cannot run at once
+under the power bound of section 13.7 counted by accesses, so 20,480 cycles is
+the shortest schedule within it, and the four beam-group macros fill exactly
+that time. The core takes the start 2 cycles after the write of
+``TEST_CMD`` and sets ``DONE`` 20,485 cycles later, 20,487 cycles (0.16 ms)
+after the write. The bench prints ``FIGURE mbist_cycles`` from the write to the
+status read that finds ``DONE``.
+
+The schedule was measured on the self-test of the bench's power-up test
+(``+test=gaps``), from the start write to the status read that finds ``DONE``
+(20,490 cycles), on the final layout at the typical corner and 8.00 ns (run
+53). The figures are given in the following table.
+
+================================================  ==========  ===========  ===========
+Item                                              Self-test   Bound        Release 3.1
+================================================  ==========  ===========  ===========
+Sign-off's power analysis (mW)                    18.18       26.12        14.05
+Phase method, macros by the analysis (mW)         18.19       26.12        14.06
+Phase method, macros counted by accesses (mW)     27.31       31.28        21.8
+Static drop, VDD and VSS                          0.069%,     0.1% a rail  0.062%,
+                                                  0.052%                   0.048%
+================================================  ==========  ===========  ===========
+
+The bound of the third row is release 4.0's own accumulation phase counted
+the same way (31.28 mW), and ``make sp-phase-power`` holds the self-test to it.
+The two macros at work draw 16.40 mW of the 27.31 mW counted by accesses.
+A third macro at once
+would put the test near the accumulation phase's bound, and the two
+accumulator macros at once above it, so one macro of each type is the most
+that the bound allows with margin. The drop stays within its share with room.
+
+14.6 Power counted by accesses
+------------------------------
+
+The sign-off's power analysis takes each macro's access energy from the kit's
+Liberty by the state of its enables at the clock edge, which it treats as
+independent, and counted a macro that accesses in every cycle at about a third
+in release 3.1's self-test (section 13.7). The project therefore also counts
+each macro's accesses (``make access-power``, ``scripts/access_power.py``).
+The sign-off's workload runs again on the RTL over the window that the power
+configuration names, with a counter bound to each port of the kit's macro
+models (``tests/power``). At each clock edge the counter takes the state that
+the model sees through its BIST multiplexer, and it counts each input pin's
+toggles. A write edge (MEN and WEN) is priced at the typical Liberty's
+clock-pin energy of that state, and a read edge (MEN and REN without WEN) and
+an idle edge with REN high likewise. The entries are scalar, so no slew
+enters. Data and address toggles take their pins' energies. The block's power
+counted by accesses is the sign-off's total with the analysis's macro power
+replaced by the counted one, output switching and leakage of the macros kept
+as the analysis gives them. ``make access-power`` holds it to the goal of
+22.5 mW, and ``make access-power-faults`` shows the check failing on eight
+damaged inputs. The phase power counts its windows the same way
+(``--by-access``), and holds the self-test to the accumulation phase counted
+by accesses.
+
+The figures on the sign-off workload are given in the following table
+(typical corner, 8.00 ns, in mW; release 3.1 from its layout of runs 43 and
+46 signed off again in run 55, release 4.0 from run 53).
+
+==========================  ===========  ===========
+Item                        Release 3.1  Release 4.0
+==========================  ===========  ===========
+Sign-off's total            18.43        17.03
+Macros, by the analysis     2.58         0.59
+Macros, counted             5.10         3.86
+Total, macros counted       20.96        20.30
+Reads and writes            294,912      147,456
+(each)
+==========================  ===========  ===========
+
+Both releases hold the goal of 22.5 mW counted either way, so releases 2.1 to
+3.1, whose macros and access counts are release 3.1's, are not over it. Release
+4.0 makes half the accesses of release 3.1 for the same work, since each
+access moves two beams, and its macros draw 1.24 mW less counted by accesses.
+
+14.7 Outline
+------------
+
+The first netlist's cells take 754,388 um² counted with their scan twins and
+the macros 583,604 um², 1,337,992 um² in all, so 65% starting utilization
+outside the keep-out needs about 2,058,000 um² of core. The largest die under
+the limit of 2,240,000 um² on whole sites and rows is 3,822 sites by 323 rows
+with the core margins, 1,834.56 by 1,220.94 um (2,239,888 um², aspect 1.503).
+Its core less the 393.12 um keep-out is 1,831.68 x 1,213.38 - 391.68 x
+389.34 = 2,070,027 um², so the starting utilization is 64.64% by the measure of section 7.1, within the 64 to 66% of
+the target. A smaller die at 65.0% would save 0.6% of area, and the trials of
+run 51 left no routing margin to give away. The aspect lies between 1.47 and
+1.60, since below 1.47 the north strip's halo reaches the keep-out (design
+review, S3). The keep-out keeps its 393.12 um side, now 32% of the height,
+which holds the square of a quarter of the height that the requirements ask
+for. The logic band (die less macros, halos and keep-out) is about 1.50 mm²
+against 3.1's 1.56 mm², and the macros block Metal1 to Metal4 over 26% of
+the die against 35%.
+
+14.8 Floorplan
+--------------
+
+The macros are placed as in the following table (lower left corners in um,
+``flow/config_sp.tcl``).
+
+=================  =========  =========  ======  =========  ===========================================
+Macro              x          y          Orient  Pins       Place
+=================  =========  =========  ======  =========  ===========================================
+``u_accbank_l1``   1.44       1,025.64   R0      south      North strip, flush with the west and north
+                                                            edges of the core
+``u_bgbuf_p0_l1``  801.12     1,098.30   R0      south      North strip, 15 um east of it; its halo ends
+                                                            33.84 um short of the keep-out
+``u_accbank_l0``   150.24     3.78       MX      north      South strip, from the pin corner
+``u_bgbuf_p0_l0``  949.92     3.78       MX      north      South strip, 15 um east of it
+``u_bgbuf_p1_l1``  1,231.68   697.62     R0      south      East column below the keep-out, 1.42 um
+                                                            below its halo
+``u_bgbuf_p1_l0``  1,231.68   488.46     MX      north      East column, across a 90.38 um channel
+=================  =========  =========  ======  =========  ===========================================
+
+Each lane's three banks lie together, lane 1 in the north strip and the
+column's upper bank, lane 0 in the south strip and the column's lower bank,
+and every pin edge faces the logic. The column stands 4.80 um inside the
+core's east edge, so that 6.40 um without rows east of it carries the nets
+that pass it. The plan's channel of 64.34 um overflowed at its mouth, since
+it carries the read registers, collars and data of two 48-bit banks, and was
+widened to 90.38 um (run 51). The report port lies on the east edge between
+the south strip and the column (interface, section 12.3). The band keeps the
+data flow of release 3.1: the replay register and combiner at the west edge,
+the transform west of centre, the corner turn east of it, the register file
+and sequencer in the southwest by the AXI pins. The placer put the lane in the
+northeast under ``u_bgbuf_p0_l1`` and the timing search in the southeast below
+the column, by the report pins. The collars' pin registers and the buffers
+that synthesis put before the BIST pins sit at their macros' pin edges, and
+the comparators are left to the placer, as in release 3.1.
+
+14.9 Timing and clock
+---------------------
+
+The self-test's paths stay a class of their own in the path class table
+(``make sp-path-classes``), given with the other classes in the following
+table, placed on ideal clocks and after routing as extracted, at slow (release
+3.1: runs 43 and 44, read with the same script).
+
+===========  ==========  ==========  ==========  ==========
+Class        3.1 placed  4.0 placed  3.1 final   4.0 final
+===========  ==========  ==========  ==========  ==========
+Bank reads   +0.502      +0.644      +0.873      +1.080
+Transform    +0.055      +0.098      +0.566      +0.551
+Ports        +0.061      +0.453      +0.749      +0.724
+Clock gates  +2.857      +2.904      +0.713      +2.214
+Self-test    +1.987      +0.851      +1.631      +0.977
+Others       +0.170      +0.065      +0.708      +0.385
+===========  ==========  ==========  ==========  ==========
+
+The worst path lies inside the timing search, from the odd half of the held
+A6 word through the twiddle products to the metric's sum, which the pair
+reads lengthened by a select. The bank reads gain, since the beam-group macro
+reads in 5.26 ns at slow against the 512x32 macro's 6.38 ns. The read
+registers lie 15 to 39 um from their data pins, with at most 13.1 fF on a pin
+and no logic between (``make sp-bank-reads``). The sign-off gives +0.385 ns
+setup at slow and +0.094 ns hold at fast (run 53).
+
+The clock tree keeps release 3.1's settings and the spare flops on
+``clk_core`` as sinks of the tree. The mean insertion of ``clk_core`` at slow
+is 1.921 ns (release 3.1: 1.970 ns) and its skew among the registers 0.149 ns
+(0.159 ns); the sign-off's own skew figure, which includes the gates' enable
+registers, is 0.248 ns (0.203 ns). ``clk_cfg`` arrives 0.127 ns before
+``clk_core`` at slow (0.066 ns), and the macros' clock pins 0.597 ns ahead of
+the registers (0.530 ns), which the bank reads take as margin.
+
+14.10 Spare cells
+-----------------
+
+The band's grid of 8 by 5 groups ends at the column's halo, which left the
+search's registers in the southeast, the read registers of ``u_bgbuf_p0_l0``
+and the ends of the column's channel up to 459 um from a group (run 51).
+Seven groups beyond the grid (two in the channel, three in the southeast, one
+in the pocket below the north strip's east end and one in the southwest
+corner) and the group beside the report register make 48 groups of 12 cells,
+576 cells or 1.0% of the placed cells, each with one flop on an ungated leaf
+of ``clk_core`` (``doc/spares-4.0.rst``, ``make sp-spare-check``). Every
+register class lies within 229 um of a group, a lane register by the keep-out
+farthest.
+
+14.11 Power grid and drop
+-------------------------
+
+The grid is release 3.0's (section 12.7): Metal1 rails, Metal5 straps over the
+macros at a 30 um pitch and TopMetal1 straps at a 100 um pitch, here on the
+new outline. The drop stays within the block's share without the rail feed
+of section 13.11. The feed points are where TopMetal2 straps of the top level every
+200 um per net cross the block's TopMetal1 straps (``make sp-power-sources``),
+101 for VDD and 106 for VSS. The static drop on the workload is 0.069% on VDD
+and 0.046% on VSS, and during the self-test 0.069% and 0.052%, within the
+block's share of 0.1% a rail (run 53).
