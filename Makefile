@@ -102,7 +102,8 @@ export NPD_BUILD := $(BUILD)
         release-views-3.0 base-check-3.0 spares-3.0 spare-check drop-share drop-share-faults \
         signoff-3.0 release-views-3.1 spares-3.1 selftest-power selftest-power-faults pin-check pin-check-faults \
         mbist-faults spare-check-faults pin-check-place power-sources-selftest base-check-3.1 \
-        signoff-3.1 release-views-4.0 spares-4.0 access-power access-power-faults
+        signoff-3.1 release-views-4.0 spares-4.0 access-power access-power-faults \
+        base-check-4.0
 
 all: place
 
@@ -977,6 +978,10 @@ $(SP)/release.mk: $(SP)/sources.sha256
 	cd $(SP) && python3 model/gen_cases.py > /dev/null
 	if [ -f sp/signoff.csv ]; then cp sp/signoff.csv $(SP)/runs/signoff.csv; fi
 	echo 'RELEASE := 4.0' > $@
+
+# The rebuilt release 4.0 against the final DEF and GDS of runs 53 and 54
+base-check-4.0: sp-final sp-gds
+	cd $(SP)/build/npd && sha256sum --check $(CURDIR)/sp/release-4.0.sha256
 
 # Release 4.0's committed abstract and timing models
 release-views-4.0: sp-views
