@@ -63,6 +63,10 @@ Run   Commit   LANES   Stage        WNS       TNS     Hold    Overflow  DRC    A
 48    8dcf7fb  1       sign-off     +0.560    0       +0.096  0         0      763,988
 49    8dcf7fb  1       sign-off     +0.294    0       +0.088  0         0      751,085
 50    8dcf7fb  1       sign-off     +0.432    0       +0.088  0         0      751,085
+51    91d0b9f  1       final        +0.385    0       +0.086  0         0      n/a
+52    672e0c3  1       sign-off     +0.385    0       +0.094  0         0      825,701
+53    f379bdf  1       sign-off     +0.385    0       +0.094  0         0      825,701
+54    f379bdf  1       release      +0.385    0       +0.094  0         0      825,701
 ====  =======  ======  ===========  ========  ======  ======  ========  =====  ===========
 
 Run 04 gives the flow's own extraction, run 05 the sign-off's. Run 06 times
@@ -95,7 +99,12 @@ sign-off with the drop over the block's share, and run 43 the recorded
 sign-off from a clean checkout. Runs 44 and 46 are release 3.1 from clean
 checkouts (run 44 stopped on a planted fault's build), and runs 45 and 47 to
 50 signed releases 3.0, 2.1, 2.0, 1.1 and 1.0 off again from the release 3.1
-tree.
+tree. Runs 51 to 54 are release 4.0, the single-port banks in a smaller
+outline: run 51 the global route trials of its floorplan and the routed
+layout of the last (the row gives that layout, by the flow's extraction),
+run 52 the first whole sign-off, which failed on two planted-fault entries
+alone, run 53 the recorded sign-off and run 54 the release, both from clean
+checkouts.
 
 Hold is judged from the clock tree on. The synthesis figures are by ideal
 clocks and fan-out wires.
