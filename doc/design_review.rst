@@ -5,7 +5,8 @@ npd NPRACH beamspace detector: review
 1 Findings
 ==========
 
-The findings of seven reviews of the plan are kept here. R and S come from
+The findings of eight reviews of the plan are kept here, those of release
+4.0's review in section 2. R and S come from
 the two reviews of release 1.0, E from the review of the release 1.1 change,
 G from the review of the 125 MHz grade (release 2.0), P from the review of
 its power recovery (release 2.1), C from the review of the compact
