@@ -67,6 +67,12 @@ Run   Commit   LANES   Stage        WNS       TNS     Hold    Overflow  DRC    A
 52    672e0c3  1       sign-off     +0.385    0       +0.094  0         0      825,701
 53    f379bdf  1       sign-off     +0.385    0       +0.094  0         0      825,701
 54    f379bdf  1       release      +0.385    0       +0.094  0         0      825,701
+55    c040097  1       sign-off     +0.567    0       +0.098  0         0      818,641
+56    c040097  1       sign-off     +0.624    0       +0.093  0         0      753,219
+57    6b365cc  1       sign-off     +0.628    0       +0.093  0         0      753,990
+58    ffd1acf  1       sign-off     +0.560    0       +0.096  0         0      763,988
+59    17c89a0  1       sign-off     +0.294    0       +0.088  0         0      751,085
+60    17c89a0  1       sign-off     +0.432    0       +0.088  0         0      751,085
 ====  =======  ======  ===========  ========  ======  ======  ========  =====  ===========
 
 Run 04 gives the flow's own extraction, run 05 the sign-off's. Run 06 times
@@ -104,7 +110,8 @@ outline: run 51 the global route trials of its floorplan and the routed
 layout of the last (the row gives that layout, by the flow's extraction),
 run 52 the first whole sign-off, which failed on two planted-fault entries
 alone, run 53 the recorded sign-off and run 54 the release, both from clean
-checkouts.
+checkouts. Runs 55 to 60 signed releases 3.1, 3.0, 2.1, 2.0, 1.1 and 1.0 off
+again from the release 4.0 tree.
 
 Hold is judged from the clock tree on. The synthesis figures are by ideal
 clocks and fan-out wires.
