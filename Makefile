@@ -94,7 +94,7 @@ export NPD_BUILD := $(BUILD)
 .PHONY: all tools synth floorplan pdn place cts trial congestion congestion-faults route eco final report gds views release-views \
         check-lef check-lef-faults check-liberty check-liberty-faults clock-report density spare-list \
         check-floorplan \
-        check-final equivalence early model bench test signoff signoff-timing picture sim \
+        check-final equivalence early model bench test copies signoff signoff-timing picture sim \
         scan-shift xprop power-sources clean FORCE base-check scan-shift-final lane-latency masks \
         masks-faults cases-check release-views-1.1 change-map signoff-1.0 signoff-1.1 \
         equivalence-final release-views-2.0 path-classes bank-reads compare-abstract drain spares-2.0 gate-check phase-power power-table \
@@ -121,8 +121,8 @@ tools:
 # of an input changes and never for a date alone. A missing input fails here.
 define stamp
 	@mkdir -p $(dir $(1))
-	@sha256sum $(2) | sha256sum > $(1).new
-	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+	@new=$(1).new.$$$$; sha256sum $(2) | sha256sum > $$new && \
+	  if cmp -s $$new $(1); then rm $$new; else mv $$new $(1); fi
 endef
 
 FLOW_COMMON := flow/config.tcl flow/config_125.tcl flow/config_compact.tcl flow/config_bist.tcl flow/config_sp.tcl \
@@ -458,8 +458,13 @@ scan-shift: $(SCAN_STAGE)
 model:
 	python3 -m pytest -q -p no:cacheprovider model/test_model.py
 
+# The bench, its coverage and mutants, in a folder of their own so that they
+# can run beside an early run of the same configuration. The cores are pinned
+# so that a draw runs the same way alone and in CI.
+BENCH_CORES ?= 4
+
 bench:
-	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-bench -j $(BENCH_CORES)
 
 # One bench run in the four-state simulator (TEST names the run), with the
 # kit's models of the memories and of the clock-gate cell
@@ -491,46 +496,27 @@ xprop:
 # ----------------------------------------------------------------------------
 # Test and sign-off
 # ----------------------------------------------------------------------------
-# Every step runs and is timed, but for those after a failed layout stage.
-FLOW_STEPS  := synth floorplan pdn place
-FLOW_CHECKS := check-floorplan equivalence early
-ECO_STEPS   := eco-model cases-check eco-bench base-check eco-equivalence
-GRADE_BENCH := grade-bench grade-lane-latency grade-drain
-GRADE_FLOW  := grade-synth grade-floorplan grade-pdn grade-place
-GRADE_CHECKS := grade-check-floorplan grade-equivalence grade-early base-check-2.0
-LP_CHECKS   := base-check-2.1
-COMPACT_CHECKS := base-check-3.0
-BIST_CHECKS := base-check-3.1
-SP_BENCH    := sp-bench sp-mbist-faults sp-lane-latency sp-gate-check
-SP_FLOW     := sp-synth sp-floorplan sp-pdn sp-place
-SP_CHECKS   := sp-check-floorplan sp-pin-check-place sp-equivalence sp-early
+# CI's steps in groups that share no build folder or copy, side by side at
+# most TEST_JOBS at once. A group's steps run in order, and a failed layout
+# stage (marked !) leaves the steps after it in its group not run. The
+# release copies are made first, alone, since several groups enter one copy.
+TEST_JOBS ?= 5
+TEST_GROUPS := "sp-bench: sp-bench" \
+               "flow: synth! floorplan! pdn! place! check-floorplan equivalence early base-check eco-equivalence" \
+               "sp-checks: sp-mbist-faults sp-lane-latency sp-gate-check" \
+               "grade-bench: grade-bench grade-lane-latency grade-drain" \
+               "eco: eco-model cases-check eco-bench" \
+               "bench: model bench" \
+               "grade-flow: grade-synth! grade-floorplan! grade-pdn! grade-place! grade-check-floorplan \
+                  grade-equivalence grade-early base-check-2.0" \
+               "sp-flow: sp-synth! sp-floorplan! sp-pdn! sp-place! sp-check-floorplan sp-pin-check-place \
+                  sp-equivalence sp-early" \
+               "3.1: base-check-3.1" \
+               "2.1: base-check-2.1" \
+               "3.0: base-check-3.0"
 
 test:
-	@passed=0; failed=0; broken=""; \
-	run() { \
-	  if [ -n "$$broken" ]; then echo "STEP $$1 NOT RUN after $$broken"; failed=$$((failed + 1)); return 1; fi; \
-	  start=$$(date +%s); verdict=PASS; \
-	  $(MAKE) --no-print-directory $$1 || verdict=FAIL; \
-	  echo "STEP $$1 $$verdict $$(( $$(date +%s) - start )) s"; \
-	  if [ $$verdict = PASS ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); return 1; fi; }; \
-	run model || true; \
-	run bench || true; \
-	for step in $(FLOW_STEPS); do run $$step || broken=$${broken:-$$step}; done; \
-	for step in $(FLOW_CHECKS); do run $$step || true; done; \
-	for step in $(ECO_STEPS); do run $$step || true; done; \
-	broken=""; \
-	for step in $(GRADE_BENCH); do run $$step || true; done; \
-	for step in $(GRADE_FLOW); do run $$step || broken=$${broken:-$$step}; done; \
-	for step in $(GRADE_CHECKS); do run $$step || true; done; \
-	broken=""; \
-	for step in $(LP_CHECKS); do run $$step || true; done; \
-	for step in $(COMPACT_CHECKS); do run $$step || true; done; \
-	for step in $(BIST_CHECKS); do run $$step || true; done; \
-	for step in $(SP_BENCH); do run $$step || true; done; \
-	for step in $(SP_FLOW); do run $$step || broken=$${broken:-$$step}; done; \
-	for step in $(SP_CHECKS); do run $$step || true; done; \
-	echo "test: $$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+	python3 scripts/run_steps.py --jobs $(TEST_JOBS) --logs build/test --first copies $(TEST_GROUPS)
 
 # The whole level from synthesis to GDS and the hand-off views, the project's
 # own checks of the layout, scan, reset, latency and views, then the sign-off
@@ -997,6 +983,10 @@ spares-4.0: sp-final
 
 sp-%: $(SP)/release.mk
 	$(MAKE) --no-print-directory -C $(SP) $*
+
+# Every release copy, made before CI's groups enter them
+copies: $(ECO)/release.mk $(GRADE)/release.mk $(LP)/release.mk $(COMPACT)/release.mk $(BIST)/release.mk \
+        $(SP)/release.mk
 endif
 
 clean:
