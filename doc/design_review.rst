@@ -121,7 +121,7 @@ or a step of the flow. The findings are listed in the following table.
 | P1   | A 32-repetition window was taken as half     | high     | Each phase's power is measured on its own    | ``make phase-power`` on releases 2.0     |
 |      | accumulation and half search. At one lane it |          | windows of the workload, for both releases   | (run 23) and 2.1 (run 25); the energy    |
 |      | is 98,304 accumulation against 49,215 search |          | by the same method. The notes give the       | table of the integration notes,          |
-|      | cycles, the mirror of the workload. A        |          | window energy against the repetition count   | section 15; README section 6             |
+|      | cycles, the mirror of the workload. A        |          | window energy against the repetition count   | section 15; release history, section 4   |
 |      | release that meets 22.5 mW on the workload   |          | and the 32-repetition mix, which must be a   |                                          |
 |      | can draw about 24 mW at 32 repetitions.      |          | fifth below release 2.0's too.               |                                          |
 +------+----------------------------------------------+----------+----------------------------------------------+------------------------------------------+

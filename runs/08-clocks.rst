@@ -58,5 +58,5 @@ of macros from x = 200 to 2,020 um, so the pins would have to enter through a
 
 A designed trunk cannot share a path between the two clocks either, since each
 has its own pin. The pins stay where they are, and the figures above go into
-the README and the integration notes, section 3, for the top level to balance
-its tree to.
+the release history, section 1, and the integration notes, section 3, for the
+top level to balance its tree to.

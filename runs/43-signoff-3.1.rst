@@ -45,11 +45,10 @@ in the copy; ``signoff lock`` in the project's tree passes.
 
 Survivor 90, the ``BIST_EN`` drive flop without its reset, changes no port,
 and neither does the lane's busy flag without its first four stages, which
-survived in run 42 (survivor 31) and not here (README, section 2). Survivor
-111 is release 1.0's. Coverage of
-the new modules is complete (the bench's own run: lines 99.76% and branches
-99.61% over the design, nothing uncovered in ``npd_mbist``,
-``npd_mbist_collar`` and ``npd_regs``).
+survived in run 42 (survivor 31) and not here (release history, section 6).
+Survivor 111 is release 1.0's. Coverage of the new modules is complete (the
+bench's own run: lines 99.76% and branches 99.61% over the design, nothing
+uncovered in ``npd_mbist``, ``npd_mbist_collar`` and ``npd_regs``).
 
 2 Figures
 =========
