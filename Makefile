@@ -16,7 +16,7 @@ SRAM_MACROS := $(shell python3 -c 'import json; print(" ".join(json.load(open("d
 
 include tools/tools.mk
 
-# A copy made for release 1.1, 2.0 or 2.1 holds release.mk, which sets RELEASE.
+# A copy made for release 1.1 to 4.0 holds release.mk, which sets RELEASE.
 -include release.mk
 RELEASE   ?= 1.0
 
@@ -338,7 +338,7 @@ check-lef: $(BUILD)/views/npd.lef $(BUILD)/final/npd.def
 	python3 scripts/check_lef.py --lef $(BUILD)/views/npd.lef --def $(BUILD)/final/npd.def
 
 # A new layout's abstract against the one the top level placed: release
-# 1.0's, or 2.0's for release 2.1
+# 1.0's, 2.0's for release 2.1, or 3.0's for release 3.1
 REFERENCE_LEF ?= views/npd.lef
 
 compare-abstract: $(BUILD)/views/npd.lef
@@ -523,9 +523,9 @@ test:
 # command. Every step runs, and any failure fails the target. The synthesized
 # netlist is the equivalence check's reference, which release 1.1 does not
 # build on its way to the layout. Checks that read the sign-off's report run
-# after it. In this tree signoff-1.0 signs off release 1.0, signoff-1.1,
-# signoff-2.0 and signoff-2.1 the later releases in their copies, and signoff
-# the current release 3.0 in its own copy.
+# after it. In this tree signoff-1.0 signs off release 1.0, signoff-1.1 to
+# signoff-3.1 the later releases in their copies, and signoff the current
+# release 4.0 in its own copy.
 SIGNOFF_FLAGS ?=
 
 ifeq ($(RELEASE),1.1)
@@ -570,7 +570,7 @@ OWN_CHECKS     := check-floorplan check-final scan-shift-final xprop lane-latenc
 signoff: sp-signoff
 signoff-1.1: eco-signoff
 
-# Releases 2.0 and 2.1 rebuilt and held to their recorded final DEF and GDS
+# Releases 2.0 to 3.1 rebuilt and held to their recorded final DEF and GDS
 # before their sign-off
 signoff-2.0: base-check-2.0
 	$(MAKE) --no-print-directory grade-signoff
@@ -613,7 +613,7 @@ gate-check:
 
 # The self-test on macro models with injected faults: each fault must fail
 # with its macro and the address of the first failing read, and the
-# fault-free run must pass (release 3.1)
+# fault-free run must pass (releases 3.1 and 4.0)
 mbist-faults:
 	python3 tests/mbist/run_faults.py
 
@@ -686,7 +686,7 @@ drop-share:
 drop-share-faults:
 	python3 scripts/drop_share.py $(SIGNOFF_OUT)/report.json --share $(DROP_SHARE) --fault-test
 
-# The self-test's power and static drop (release 3.1): the sign-off's power
+# The self-test's power and static drop (releases 3.1 and 4.0): the sign-off's power
 # and drop checks on the bench run that holds a self-test, in a configuration
 # and folder of their own, held to the accumulation phase's power of release
 # 3.0 (run 34) and to the block's share of the drop
@@ -726,7 +726,7 @@ power-sources: final
 	python3 scripts/pin_order.py --feed-pitch 200 --power-toml $(POWER_TOML) \
 	  $(BUILD)/final/npd.def > /dev/null
 
-# The same feed points for the self-test's power run (release 3.1), whose
+# The same feed points for the self-test's power run (releases 3.1 and 4.0), whose
 # window is the power-up self-test of the bench's gaps run
 SELFTEST_WORKLOAD := test=gaps,seed=2
 
