@@ -63,15 +63,21 @@ module npd_access_count #(
   assign enables_selected = bist_en ? {bist_men, bist_wen, bist_ren} : {men, wen, ren};
 
   longint unsigned edges [16];
+  longint unsigned phase_edges [npd_access_pkg::PHASES][16];
 
   initial begin
-    for (int state = 0; state < 16; state++)
+    for (int state = 0; state < 16; state++) begin
       edges[state] = 0;
+      for (int phase = 0; phase < npd_access_pkg::PHASES; phase++)
+        phase_edges[phase][state] = 0;
+    end
   end
 
   always @(posedge clock_selected) begin
-    if (counting())
+    if (counting()) begin
       edges[{bist_en, enables_selected}] += 1;
+      phase_edges[npd_access_pkg::phase][{bist_en, enables_selected}] += 1;
+    end
   end
 
   // ==========================================================================
@@ -162,6 +168,14 @@ module npd_access_count #(
       $display("ACCESS_PINS %s %s %s %0d %0d %0d %0d", scope, PORT, group_name(group), rises[group][0],
                falls[group][0], rises[group][1], falls[group][1]);
     $display("ACCESS_WINDOW %s %s %0.3f %0.3f %0.3f", scope, PORT, from_ns, to_ns, $realtime);
+
+    // Edges by phase, only under a harness that numbers the phases
+    for (int phase = 0; phase < npd_access_pkg::phases && phase < npd_access_pkg::PHASES; phase++) begin
+      line = $sformatf("ACCESS_PHASE %s %s %0d", scope, PORT, phase);
+      for (int state = 0; state < 16; state++)
+        line = {line, $sformatf(" %0d", phase_edges[phase][state])};
+      $display("%s", line);
+    end
   end
 
 endmodule
