@@ -103,7 +103,7 @@ export NPD_BUILD := $(BUILD)
         signoff-3.0 release-views-3.1 spares-3.1 selftest-power selftest-power-faults pin-check pin-check-faults \
         mbist-faults spare-check-faults pin-check-place power-sources-selftest base-check-3.1 \
         signoff-3.1 release-views-4.0 spares-4.0 access-power access-power-faults \
-        base-check-4.0
+        base-check-4.0 access-counts access-counts-faults
 
 all: place
 
@@ -573,7 +573,7 @@ else ifeq ($(RELEASE),4.0)
 SIGNOFF_TARGET := signoff
 OWN_CHECKS     := check-floorplan check-final pin-check pin-check-faults equivalence-final scan-shift-final \
                   xprop lane-latency drain gate-check mbist-faults phase-power bank-reads check-lef check-lef-faults check-liberty \
-                  check-liberty-faults clock-report spare-check spare-check-faults
+                  check-liberty-faults clock-report spare-check spare-check-faults access-counts
 REPORT_CHECKS  := drop-share drop-share-faults selftest-power selftest-power-faults access-power \
                   access-power-faults
 else
@@ -674,6 +674,16 @@ access-power:
 access-power-faults:
 	python3 scripts/access_power.py $(CONFIG) $(BUILD)/access --signoff-run $(SIGNOFF_OUT) \
 	  --limit $(ACCESS_LIMIT) --fault-test
+
+# Each macro's reads and writes on the sign-off's workload, counted as for
+# access-power and split by window and phase, held exactly to the access
+# schedule's counts (release 4.0, RTL alone), and damaged copies of the last
+# run's log, which must fail
+access-counts:
+	python3 scripts/access_counts.py $(CONFIG) $(BUILD)/access_counts --threads $(NUM_THREADS)
+
+access-counts-faults:
+	python3 scripts/access_counts.py $(CONFIG) $(BUILD)/access_counts --fault-test
 
 # Each register class's distance to its nearest spare group in the final
 # layout, at most 250 um
