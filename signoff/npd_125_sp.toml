@@ -97,6 +97,12 @@ patch   = "sp/faults/acc_write_on_read_cycle.patch"
 command = "bash tb/run_bench.sh workload || { grep 'Assertion failed' build/bench/test=workload.log; exit 1; }"
 says    = "read and write in one cycle"
 
+# Access count check: the search reads each even beam's A1 word once more
+[[fault]]
+patch   = "sp/faults/search_extra_read.patch"
+command = "make access-counts"
+says    = "u_accbank_l0 window 0 search: 576 reads counted, 384 expected"
+
 # Abstract check: obstructions left over the keep-out
 [[fault]]
 patch   = "tests/faults/abstract_keepout_closed.patch"
