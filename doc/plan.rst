@@ -1955,3 +1955,70 @@ of section 13.11. The feed points are where TopMetal2 straps of the top level ev
 101 for VDD and 106 for VSS. The static drop on the workload is 0.069% on VDD
 and 0.046% on VSS, and during the self-test 0.069% and 0.052%, within the
 block's share of 0.1% a rail (run 53).
+
+14.12 Access counts
+-------------------
+
+The access schedule (sections 14.3 and 14.4) fixes every read and write of
+the six macros, so the counts of a workload follow from its windows before it
+runs. A window of R repetitions holds 4R groups of 48 slots, and in each slot
+every bank lane takes its four beam pairs, so one group touches 48 x 4 = 192
+words of a bank. Of the four groups of a repetition, the first writes
+beam-group parity 0 and reads nothing, the second writes parity 1 and reads
+parity 0, the third writes parity 0 and reads parity 1, and the fourth reads
+parity 0 and writes nothing, since the next group has no product. The last
+three groups of each repetition add into the accumulators, and each of those
+3R groups reads and writes every word of its candidates once. The first
+writes of hop distance 1 (group 1) and of hop distance 6 (group 2) store
+without a read. The search reads the A1 and A6 words of the four pairs of all
+48 candidates in each accumulator bank and writes nothing. Both bank lanes
+see the same counts at either value of ``LANES``, and the check below passes
+on a build at ``LANES`` = 2 as well.
+
+The counts of one window are given in the following table, by bank and phase
+(the workload's windows have R = 8).
+
+===================  ============  =========================  ======  =====================  ======
+Banks                Phase         Reads                      R = 8   Writes                 R = 8
+===================  ============  =========================  ======  =====================  ======
+``u_bgbuf_p0_l*``    Accumulation  2R x 192 = 384R            3,072   2R x 192 = 384R        3,072
+``u_bgbuf_p1_l*``    Accumulation  R x 192 = 192R             1,536   R x 192 = 192R         1,536
+``u_accbank_l*``     Accumulation  (3R - 2) x 192             4,224   3R x 192 = 576R        4,608
+                                   = 576R - 384
+``u_accbank_l*``     Search        2 x 48 x 4 = 384           384     0                      0
+``u_bgbuf_*``        Search        0                          0       0                      0
+===================  ============  =========================  ======  =====================  ======
+
+A window thus reads and writes each accumulator bank 576R times. The
+sign-off's workload replays eight windows of 8 repetitions, which gives
+24,576 reads and as many writes on each parity-0 beam-group bank, 12,288 on
+each parity-1 bank and 36,864 on each accumulator bank, 147,456 of each in
+all (section 14.6). Outside the windows no macro may be accessed. The
+workload starts no self-test, so the self-test side of every macro stays at
+zero.
+
+``make access-counts`` (``scripts/access_counts.py``, ``make
+sp-access-counts`` for this release) holds the workload to these counts. It
+runs the sign-off's workload on the RTL with the counters of section 14.6 and
+books every edge as reads and writes as the power count does. A harness around
+the testbench (``tests/power/npd_access_phase_tb.sv``) numbers the phases,
+which the counters keep apart. A window's accumulation opens with its
+accepted start beat and closes when ``search_start`` rises. Its search lasts
+while ``search_start`` or ``search_busy`` is high, or until the next start
+beat, since ``search_busy`` covers the result until the report takes it.
+Every other cycle counts as outside the windows. The check takes each
+window's carrier and repetitions from the case set, requires the run to open
+exactly those windows with their beats and one search each, and requires the
+phase counts of each macro to add up to its whole-run counts. Every count
+that differs from the table fails it, and so do a missing count or phase, an
+unreadable line and a run that does not pass. On the workload all 216 counts
+equal the table. A planted fault in which the search reads each even beam's
+A1 word once more fails it with 576 search reads against 384 in each
+accumulator bank and window (sign-off fault
+``sp/faults/search_extra_read.patch``), and ``make access-counts-faults``
+shows it failing on nine damaged copies of the run's log. Hand-made copies of
+the four mutants that survive release 4.0's sign-off by adding a bank read
+that no later step uses (two accumulator read hits with the lane compare
+stuck, a beam-group read hit and the extra search read) each fail the check.
+The gate check fails on the two accumulator read hits alone, whose read gates
+then open in 11.96% of the cycles against a bar of 7.45%.
