@@ -503,7 +503,7 @@ xprop:
 TEST_JOBS ?= 5
 TEST_GROUPS := "sp-bench: sp-bench" \
                "flow: synth! floorplan! pdn! place! check-floorplan equivalence early base-check eco-equivalence" \
-               "sp-checks: sp-mbist-faults sp-lane-latency sp-gate-check" \
+               "sp-checks: sp-mbist-faults sp-lane-latency sp-gate-check sp-access-counts sp-access-counts-faults" \
                "grade-bench: grade-bench grade-lane-latency grade-drain" \
                "eco: eco-model cases-check eco-bench" \
                "bench: model bench" \
@@ -559,7 +559,7 @@ else ifeq ($(RELEASE),4.0)
 SIGNOFF_TARGET := signoff
 OWN_CHECKS     := check-floorplan check-final pin-check pin-check-faults equivalence-final scan-shift-final \
                   xprop lane-latency drain gate-check mbist-faults phase-power bank-reads check-lef check-lef-faults check-liberty \
-                  check-liberty-faults clock-report spare-check spare-check-faults access-counts
+                  check-liberty-faults clock-report spare-check spare-check-faults access-counts access-counts-faults
 REPORT_CHECKS  := drop-share drop-share-faults selftest-power selftest-power-faults access-power \
                   access-power-faults
 else
