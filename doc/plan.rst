@@ -1973,7 +1973,7 @@ writes of hop distance 1 (group 1) and of hop distance 6 (group 2) store
 without a read. The search reads the A1 and A6 words of the four pairs of all
 48 candidates in each accumulator bank and writes nothing. Both bank lanes
 see the same counts at either value of ``LANES``, and the check below passes
-on a build at ``LANES`` = 2 as well.
+on a build at ``LANES`` = 2 as well (run 61).
 
 The counts of one window are given in the following table, by bank and phase
 (the workload's windows have R = 8).
@@ -2012,7 +2012,7 @@ exactly those windows with their beats and one search each, and requires the
 phase counts of each macro to add up to its whole-run counts. Every count
 that differs from the table fails it, and so do a missing count or phase, an
 unreadable line and a run that does not pass. On the workload all 216 counts
-equal the table. A planted fault in which the search reads each even beam's
+equal the table (run 61). A planted fault in which the search reads each even beam's
 A1 word once more fails it with 576 search reads against 384 in each
 accumulator bank and window (sign-off fault
 ``sp/faults/search_extra_read.patch``), and ``make access-counts-faults``
@@ -2021,4 +2021,4 @@ the four mutants that survive release 4.0's sign-off by adding a bank read
 that no later step uses (two accumulator read hits with the lane compare
 stuck, a beam-group read hit and the extra search read) each fail the check.
 The gate check fails on the two accumulator read hits alone, whose read gates
-then open in 11.96% of the cycles against a bar of 7.45%.
+then open in 11.96% of the cycles against a bar of 7.45% (run 61).
