@@ -65,12 +65,14 @@ says    = "XPROP report_valid is x"
 patch   = "lp/faults/lane_gate_closes_early.patch"
 command = "make lane-latency"
 says    = "written 6 cycles after its read"
+needs   = ["tests/cases/lateclip/w00.beats"]
 
 # Drain bench: three stages added upstream of the lanes, drain wait left at 8
 [[fault]]
 patch   = "grade/faults/upstream_stages_wait_8.patch"
 command = "bash tb/run_drain.sh"
 says    = "search_after_upstream"
+needs   = ["tests/cases/lateclip/w00.beats"]
 
 # Gate check: report word gate opened by report_valid alone
 [[fault]]
