@@ -941,3 +941,11 @@ release 4.0 tree ``make signoff-3.1``, ``signoff-3.0``, ``signoff-2.1``,
 ``signoff-2.0``, ``signoff-1.1`` and ``signoff-1.0`` each rebuilt their
 release equal to its recorded hashes and ended with SIGNOFF PASS (runs 55 to
 60, ``runs/55-earlier-releases-from-4.0.rst``).
+
+Run 61 held the workload's macro reads and writes to the access schedule
+(design plan, section 14.12), and four of the seven mutants that survive the
+sign-off fail that check. Run 62 timed CI with its steps in groups side by
+side, 560 s. Runs 63 and 64 signed release 4.0 off again under the release
+bars with the check's planted fault. Run 63 failed only because two planted
+faults' copies lacked a generated case file, and run 64 passed with all
+thirteen faults caught, its final DEF and GDS equal to the recorded hashes.

@@ -75,6 +75,8 @@ Run   Commit   LANES   Stage        WNS       TNS     Hold    Overflow  DRC    A
 60    17c89a0  1       sign-off     +0.432    0       +0.088  0         0      751,085
 61    a245e48  1       RTL counts   n/a       n/a     n/a     n/a       n/a    n/a
 62    a409166  1       CI           n/a       n/a     n/a     n/a       n/a    n/a
+63    e61c5e5  1       sign-off     +0.385    0       +0.094  0         0      825,701
+64    d9aaed6  1       release      +0.385    0       +0.094  0         0      825,701
 ====  =======  ======  ===========  ========  ======  ======  ========  =====  ===========
 
 Run 04 gives the flow's own extraction, run 05 the sign-off's. Run 06 times
@@ -115,7 +117,10 @@ alone, run 53 the recorded sign-off and run 54 the release, both from clean
 checkouts. Runs 55 to 60 signed releases 3.1, 3.0, 2.1, 2.0, 1.1 and 1.0 off
 again from the release 4.0 tree. Run 61 held release 4.0's macro reads and writes on
 the workload to the access schedule and tried the sign-off's surviving
-mutants against that check. Run 62 timed CI's steps in groups side by side.
+mutants against that check. Run 62 timed CI's steps in groups side by side. Runs 63 and 64 are release
+4.0 under the release bars with the access count check's planted fault: run
+63 failed only on two fault entries whose copies lacked a case file, and run
+64 passed.
 
 Hold is judged from the clock tree on. The synthesis figures are by ideal
 clocks and fan-out wires.
