@@ -25,6 +25,10 @@ and the machine to itself::
     ci: make test took 559 s
     ci exit 0 after 560 s
 
+After runs 63 and 64 had added the fault entries' needs and their records,
+``.ci/run`` passed again from a clean clone of commit f4f73fc: 43 steps in
+575 s, 577 s in all.
+
 The groups' times are given in the following table. The load average stayed
 near 19 on 15 cores while the four testbench groups ran together. The
 testbench of release 4.0, whose mutants take most of it, sets the total.
