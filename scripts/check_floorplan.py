@@ -192,6 +192,7 @@ class Def:
         self.vias = self.read_vias()
         self.pins = self.read_pins()
         self.blockages = self.read_blockages()
+        self.fills, self.unread_fills = self.read_fills()
 
     def section(self, name):
         match = re.search(r"^%s\s+\d+\s*;(.*?)^END\s+%s" % (name, name), self.text, re.M | re.S)
@@ -257,6 +258,43 @@ class Def:
             found.append((kind.replace("LAYER", "").strip(), (x1 / self.dbu, y1 / self.dbu,
                                                                 x2 / self.dbu, y2 / self.dbu)))
         return found
+
+    def read_fills(self):
+        """Fill shapes as (layer, box), and the statements that could not be read.
+
+        A polygon counts by its bounding box, which can only make a check stricter.
+        """
+        found = []
+        unread = []
+        statement = re.compile(r"^\s*-\s+(LAYER|VIA)\s+(\S+)(.*?);", re.M | re.S)
+        section = self.section("FILLS")
+        if re.search(r"^FILLS\b", self.text, re.M) and not re.search(r"^END\s+FILLS\b", self.text, re.M):
+            unread.append("FILLS without END FILLS")
+        rest = statement.sub("", section).strip()
+        if rest:
+            unread.append(" ".join(rest.split())[:80])
+        for match in statement.finditer(section):
+            kind, name, body = match.groups()
+            body = re.sub(r"\+\s*(?:MASK\s+\d+|OPC)", " ", body)
+            shapes = []
+            if kind == "LAYER":
+                for shape, points in re.findall(r"(RECT|POLYGON)((?:\s*\(\s*-?\d+\s+-?\d+\s*\))+)", body):
+                    values = [int(v) / self.dbu for v in re.findall(r"-?\d+", points)]
+                    xs, ys = values[0::2], values[1::2]
+                    if (shape == "RECT") != (len(xs) == 2) or len(xs) < 2:
+                        shapes = []
+                        break
+                    shapes.append((name, (min(xs), min(ys), max(xs), max(ys))))
+            elif name in self.vias or name in LEF.vias:
+                for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", body):
+                    x, y = int(x) / self.dbu, int(y) / self.dbu
+                    for layer, (x1, y1, x2, y2) in self.vias.get(name) or LEF.vias[name]:
+                        shapes.append((layer, (x + x1, y + y1, x + x2, y + y2)))
+            if shapes and not re.sub(r"RECT|POLYGON|\(\s*-?\d+\s+-?\d+\s*\)|\s", "", body):
+                found.extend(shapes)
+            else:
+                unread.append(" ".join(match.group(0).split())[:80])
+        return found, unread
 
     def connections(self):
         """Pins of each signal net, and the net of each instance pin."""
@@ -498,6 +536,21 @@ class Checker:
         if count == 0:
             self.note("keep-out holds no cell, row, wire, via or pin; every shape lies inside the die")
 
+        # Fill
+        count = 0
+        for statement in layout.unread_fills:
+            self.fail("fills statement not read: %s" % statement)
+            count += 1
+        for layer, box in layout.fills:
+            if overlaps(box, keepout):
+                self.fail("keep-out holds a fill shape on %s" % layer)
+                count += 1
+            if not inside(box):
+                self.fail("a fill shape on %s leaves the die" % layer)
+                count += 1
+        if layout.fills and count == 0:
+            self.note("%d fill shapes, none in the keep-out or outside the die" % len(layout.fills))
+
     def check_pins(self, layout):
         x1, y1, x2, y2 = layout.die
         _, keepout, _ = self.outline(layout)
@@ -665,6 +718,10 @@ class Checker:
             if layer in ("TopMetal2", "TopVia2"):
                 self.fail("pin %s on %s" % (name, layer))
                 count += 1
+        for layer, box in layout.fills:
+            if layer in ("TopMetal2", "TopVia2"):
+                self.fail("fill shape on %s at %.2f %.2f" % ((layer,) + box[:2]))
+                count += 1
         if count == 0:
             self.note("routing Metal1 to TopMetal1, nothing on TopMetal2")
 
@@ -802,6 +859,10 @@ FAULTS = {
         lambda m: "%s %d %d" % ((m.group(1),) + KEEPOUT_POINT[0]), text, count=1)),
     "wire on TopMetal2": ("def", "on TopMetal2", lambda text: text.replace(
         "+ ROUTED ", "+ ROUTED TopMetal2 2000 + SHAPE STRIPE ( 100000 100000 ) ( 300000 100000 )\n      NEW ", 1)),
+    "fill in the keep-out": ("def", "keep-out holds a fill shape on Metal2", lambda text: with_fill(
+        text, "Metal2", KEEPOUT_POINT[0] + (KEEPOUT_POINT[0][0] + 5000, KEEPOUT_POINT[0][1] + 5000))),
+    "fill on TopMetal2": ("def", "fill shape on TopMetal2", lambda text: with_fill(
+        text, "TopMetal2", (100000, 100000, 105000, 105000))),
     "chain out of order": ("chains", "is broken", lambda text: re.sub(
         r"^3 1 (\S+)\n3 2 (\S+)$", r"3 1 \2\n3 2 \1", text, count=1, flags=re.M)),
     "macro in the halo of another": ("def", "lies in the halo of", lambda text: moved(text, HALO_MOVE[0])),
@@ -821,6 +882,17 @@ ASPECT = [0.0]
 DIE_AREA = [0.0]
 HALO_MOVE = [None]
 CHANNEL_MOVE = [None]
+
+
+def with_fill(text, layer, box):
+    """The DEF with one more fill rectangle, in DBU, in a FILLS section of its own if it has none."""
+    line = "    - LAYER %s RECT ( %d %d ) ( %d %d ) ;\n" % ((layer,) + tuple(box))
+    found = re.search(r"^FILLS\s+(\d+)\s*;\n", text, re.M)
+    if found:
+        return "%sFILLS %d ;\n%s%s" % (text[:found.start()], int(found.group(1)) + 1, line, text[found.end():])
+    anchor = re.search(r"^END BLOCKAGES\n", text, re.M)
+    at = anchor.end() if anchor else re.search(r"^END DESIGN", text, re.M).start()
+    return text[:at] + "FILLS 1 ;\n" + line + "END FILLS\n" + text[at:]
 
 
 def moved(text, move):
