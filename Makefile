@@ -83,6 +83,25 @@ SELFTEST_CONFIG := signoff/$(DESIGN)_125_sp_selftest.toml
 SELFTEST_POWER  := signoff/$(DESIGN)_power_sp_selftest.toml
 FOOTPRINT  := sp/footprint-4.0.txt
 KEEPOUT    := 1441.44,827.82,1834.56,1220.94
+else ifeq ($(RELEASE),4.1)
+# Release 4.0's routed layout with fill, in release 4.0's settings; the
+# fill stage's own settings come last (flow/config_fill.tcl)
+CONFIG    := signoff/$(DESIGN)_125_fill.toml
+PLACED    := $(BUILD)
+BASE      := build/base
+SDC_FUNC  := constraints/$(DESIGN)_125_bist_func.sdc
+export NPD_SDC_FUNC := $(SDC_FUNC)
+export NPD_GRADE    := 125
+export NPD_OUTLINE  := sp
+export NPD_VARIANT  := fill
+export NPD_FINAL_SOURCE := fill
+FINAL_SOURCE := fill
+POWER_TOML := signoff/$(DESIGN)_power_sp.toml
+SELFTEST_CONFIG := signoff/$(DESIGN)_125_sp_selftest.toml
+SELFTEST_POWER  := signoff/$(DESIGN)_power_sp_selftest.toml
+FOOTPRINT  := sp/footprint-4.0.txt
+KEEPOUT    := 1441.44,827.82,1834.56,1220.94
+REFERENCE_LEF := views/4.0/npd.lef
 else
 CONFIG    := signoff/$(DESIGN).toml
 PLACED    := $(BUILD)
@@ -103,7 +122,8 @@ export NPD_BUILD := $(BUILD)
         signoff-3.0 release-views-3.1 spares-3.1 selftest-power selftest-power-faults pin-check pin-check-faults \
         mbist-faults spare-check-faults pin-check-place power-sources-selftest base-check-3.1 \
         signoff-3.1 release-views-4.0 spares-4.0 access-power access-power-faults \
-        base-check-4.0 access-counts access-counts-faults
+        base-check-4.0 access-counts access-counts-faults fill check-fill check-fill-faults \
+        signoff-4.0 base-check-4.1 release-views-4.1
 
 all: place
 
@@ -243,10 +263,37 @@ $(BUILD)/eco/npd.odb: $(BUILD)/eco/inputs.sha256
 	$(call layout,eco,$(BUILD))
 endif
 
+ifeq ($(RELEASE),4.1)
+# Release 4.1: release 4.0's final layout, held to its recorded hashes, its
+# fill cell runs tiled again with decap cells, then its metal fill drawn from
+# that layout's GDS and put into the database. The fill of Activ and GatPoly
+# goes into the GDS alone.
+FILL_THREADS := 4
+
+fill: $(BUILD)/fill/npd.odb
+
+$(BUILD)/fill/inputs.sha256: FORCE | $(BASE)/final/npd.odb
+	$(call stamp,$@,$(FLOW_COMMON) flow/config_fill.tcl flow/fill.tcl scripts/fill_shapes.py \
+	  scripts/gds_merge.py sp/release-4.0.sha256 $(BASE)/final/npd.odb $(BASE)/final/npd.def $(BASE)/final/npd.gds)
+
+$(BUILD)/fill/npd.odb $(BUILD)/fill/npd.def $(BUILD)/fill/device_fill.txt &: $(BUILD)/fill/inputs.sha256
+	cd $(BASE) && sha256sum --check $(CURDIR)/sp/release-4.0.sha256
+	mkdir -p $(BUILD)/fill
+	NPD_FILL_STEP=cells NPD_FILL_SOURCE=../base/final $(call layout,fill,$(BUILD))
+	mv $(BUILD)/fill/fill.log $(BUILD)/fill/cells.log
+	$(call merge_gds,$(BUILD)/fill/cells/npd.def,$(BUILD)/fill/cells/npd.gds)
+	$(PYTHON_EXE) scripts/fill_shapes.py --gds $(BUILD)/fill/cells/npd.gds --keepout $(KEEPOUT) \
+	  --metal $(BUILD)/fill/metal_fill.txt --device $(BUILD)/fill/device_fill.txt --threads $(FILL_THREADS) \
+	  | tee $(BUILD)/fill/shapes.log
+	NPD_FILL_STEP=shapes NPD_FILL_SOURCE=fill/cells $(call layout,fill,$(BUILD))
+endif
+
+FINAL_SOURCE ?= eco
+
 final: $(BUILD)/final/npd.def $(BUILD)/final/npd.png
 
-$(BUILD)/final/inputs.sha256: FORCE | $(BUILD)/eco/npd.odb
-	$(call stamp,$@,$(FLOW_COMMON) flow/final.tcl $(SDC_FUNC) $(BUILD)/eco/npd.odb)
+$(BUILD)/final/inputs.sha256: FORCE | $(BUILD)/$(FINAL_SOURCE)/npd.odb
+	$(call stamp,$@,$(FLOW_COMMON) flow/final.tcl $(SDC_FUNC) $(BUILD)/$(FINAL_SOURCE)/npd.odb)
 
 $(BUILD)/final/npd.odb $(BUILD)/final/npd.def $(BUILD)/final/npd.v &: $(BUILD)/final/inputs.sha256
 	$(call layout,final,$(BUILD))
@@ -282,11 +329,18 @@ $(BUILD)/report/final/%/slack.tsv: $(BUILD)/report/final/inputs.sha256
 # The layout with the kit's cell and macro layouts
 gds: $(BUILD)/final/npd.gds
 
+ifeq ($(RELEASE),4.1)
+GDS_FILL := scripts/add_fill.py $(BUILD)/fill/device_fill.txt
+endif
+
 $(BUILD)/final/gds.sha256: FORCE | $(BUILD)/final/npd.def
-	$(call stamp,$@,tools/tools.mk scripts/gds_merge.py $(BUILD)/final/npd.def)
+	$(call stamp,$@,tools/tools.mk scripts/gds_merge.py $(GDS_FILL) $(BUILD)/final/npd.def)
 
 $(BUILD)/final/npd.gds: $(BUILD)/final/gds.sha256
 	$(call merge_gds,$(BUILD)/final/npd.def,$@)
+ifeq ($(RELEASE),4.1)
+	$(PYTHON_EXE) $(GDS_FILL) $@ --top $(DESIGN)
+endif
 
 # Hand-off views: abstract, timing models and parasitics by corner, netlist,
 # constraints, pin order and the GDS. Each corner is written in a session of
@@ -331,6 +385,20 @@ check-floorplan: place
 check-final: final
 	python3 scripts/check_floorplan.py --def $(BUILD)/final/npd.def \
 	  --floorplan-def $(PLACED)/floorplan/npd.def --chains $(PLACED)/place/scan_chains.txt
+
+# The fill of the final layout against its rules: the keep-out and TopMetal2
+# empty, nothing in the edge margin, no metal fill below Metal5 over a macro,
+# no Activ or GatPoly fill over a cell, every fill shape floating and every
+# layer filled (release 4.1); and planted fill shapes, which must fail
+FILL_EDGE ?= 3.0
+
+check-fill: final gds
+	$(PYTHON_EXE) scripts/check_fill.py --gds $(BUILD)/final/npd.gds --def $(BUILD)/final/npd.def --top $(DESIGN) \
+	  --keepout $(KEEPOUT) --edge $(FILL_EDGE)
+
+check-fill-faults: final gds
+	$(PYTHON_EXE) scripts/check_fill.py --gds $(BUILD)/final/npd.gds --def $(BUILD)/final/npd.def --top $(DESIGN) \
+	  --keepout $(KEEPOUT) --edge $(FILL_EDGE) --fault-test --fault-dir $(BUILD)/fill_faults
 
 # The abstract against the final layout, and damaged copies of it, which
 # must fail
@@ -562,12 +630,22 @@ OWN_CHECKS     := check-floorplan check-final pin-check pin-check-faults equival
                   check-liberty-faults clock-report spare-check spare-check-faults access-counts access-counts-faults
 REPORT_CHECKS  := drop-share drop-share-faults selftest-power selftest-power-faults access-power \
                   access-power-faults
+else ifeq ($(RELEASE),4.1)
+SIGNOFF_TARGET := signoff
+OWN_CHECKS     := check-floorplan check-final check-fill check-fill-faults pin-check pin-check-faults \
+                  compare-abstract equivalence-final scan-shift-final xprop lane-latency drain gate-check \
+                  mbist-faults phase-power bank-reads check-lef check-lef-faults check-liberty \
+                  check-liberty-faults clock-report spare-check spare-check-faults access-counts \
+                  access-counts-faults density
+REPORT_CHECKS  := drop-share drop-share-faults selftest-power selftest-power-faults access-power \
+                  access-power-faults
 else
 SIGNOFF_TARGET := signoff-1.0
 OWN_CHECKS     := check-floorplan check-final scan-shift-final xprop lane-latency check-lef \
                   check-lef-faults check-liberty check-liberty-faults clock-report
 
-signoff: sp-signoff
+signoff: fill-signoff
+signoff-4.0: sp-signoff
 signoff-1.1: eco-signoff
 
 # Releases 2.0 to 3.1 rebuilt and held to their recorded final DEF and GDS
@@ -627,13 +705,13 @@ PHASE_FLAGS     ?= --no-whole
 # Release 3.1 measures its self-test in the bench run that the self-test's
 # power configuration names, held to the accumulation phase of release 3.0
 # (26.12 mW, run 34).
-ifneq ($(filter 3.1 4.0,$(RELEASE)),)
+ifneq ($(filter 3.1 4.0 4.1,$(RELEASE)),)
 PHASE_FLAGS += --sdc $(SDC_FUNC) --selftest "$(SELFTEST_RUN)" --selftest-limit $(SELFTEST_LIMIT)
 endif
 
 # Release 4.0 also counts each macro's reads and writes in every phase and
 # holds the self-test to the accumulation phase, both counted by accesses.
-ifeq ($(RELEASE),4.0)
+ifneq ($(filter 4.0 4.1,$(RELEASE)),)
 PHASE_FLAGS += --by-access --selftest-within-accumulation
 endif
 
@@ -674,7 +752,7 @@ access-counts-faults:
 # Each register class's distance to its nearest spare group in the final
 # layout, at most 250 um
 # Release 3.1 also hangs every spare flop on the free-running clock.
-ifneq ($(filter 3.1 4.0,$(RELEASE)),)
+ifneq ($(filter 3.1 4.0 4.1,$(RELEASE)),)
 SPARE_FLAGS := --free-clock
 endif
 
@@ -994,9 +1072,51 @@ spares-4.0: sp-final
 sp-%: $(SP)/release.mk
 	$(MAKE) --no-print-directory -C $(SP) $*
 
+# ----------------------------------------------------------------------------
+# Release 4.1, release 4.0 filled
+# ----------------------------------------------------------------------------
+# Release 4.0's layout with fill on Activ, GatPoly, Metal1 to Metal5 and
+# TopMetal1, and no change of function. It is built in a copy of release
+# 4.0's sources with fill/ beside them; the copy's RELEASE 4.1 adds the fill
+# stage between the repair and the final stage. The copy starts from release
+# 4.0's stages up to the repair and its final layout, rebuilt here and held
+# to their hashes, so that it fills exactly release 4.0's layout.
+# fill-TARGET makes TARGET there.
+FILL         := build/fill
+FILL_SOURCES := $(SP_SOURCES) fill
+FILL_PATCHES := $(SP_PATCHES) fill/eco.patch
+FILL_SEED    := synth floorplan pdn place cts route eco
+
+$(FILL)/sources.sha256: FORCE
+	$(call stamp,$@,$(shell find $(FILL_SOURCES) -type f | sort))
+
+$(FILL)/release.mk: $(FILL)/sources.sha256
+	rsync -a --checksum --delete $(FILL_SOURCES) $(FILL)/
+	cd $(FILL) && for patch in $(FILL_PATCHES); do patch -p1 --quiet --no-backup-if-mismatch < $$patch || exit 1; done
+	cd $(FILL) && python3 model/gen_cases.py > /dev/null
+	if [ -f fill/signoff.csv ]; then cp fill/signoff.csv $(FILL)/runs/signoff.csv; fi
+	echo 'RELEASE := 4.1' > $@
+
+$(FILL)/build/base/final/npd.odb: base-check-4.0 | $(FILL)/release.mk
+	mkdir -p $(FILL)/build/npd $(FILL)/build/base/final
+	for stage in $(FILL_SEED); do rsync -a --checksum $(SP)/build/npd/$$stage $(FILL)/build/npd/ || exit 1; done
+	rsync -a --checksum $(addprefix $(SP)/build/npd/final/npd,.odb .def .gds .v) $(FILL)/build/base/final/
+
+# The rebuilt release 4.1 against its recorded final DEF and GDS
+base-check-4.1: fill-final fill-gds
+	cd $(FILL)/build/npd && sha256sum --check $(CURDIR)/fill/release-4.1.sha256
+
+# Release 4.1's committed abstract and timing models
+release-views-4.1: fill-views
+	mkdir -p views/4.1
+	cp $(addprefix $(FILL)/build/npd/views/npd,.lef _slow.lib _fast.lib) views/4.1/
+
+fill-%: $(FILL)/release.mk $(FILL)/build/base/final/npd.odb
+	$(MAKE) --no-print-directory -C $(FILL) $*
+
 # Every release copy, made before CI's groups enter them
 copies: $(ECO)/release.mk $(GRADE)/release.mk $(LP)/release.mk $(COMPACT)/release.mk $(BIST)/release.mk \
-        $(SP)/release.mk
+        $(SP)/release.mk $(FILL)/release.mk
 endif
 
 clean:

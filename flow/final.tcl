@@ -4,6 +4,9 @@
 # ============================================================================
 set stage final
 set previous eco
+if {[info exists ::env(NPD_FINAL_SOURCE)]} {
+  set previous $::env(NPD_FINAL_SOURCE)
+}
 source flow/setup.tcl
 
 set block  [ord::get_db_block]
