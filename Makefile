@@ -123,7 +123,8 @@ export NPD_BUILD := $(BUILD)
         mbist-faults spare-check-faults pin-check-place power-sources-selftest base-check-3.1 \
         signoff-3.1 release-views-4.0 spares-4.0 access-power access-power-faults \
         base-check-4.0 access-counts access-counts-faults fill check-fill check-fill-faults \
-        signoff-4.0 base-check-4.1 release-views-4.1
+        signoff-4.0 base-check-4.1 release-views-4.1 ground-fill ground-fill-check \
+        ground-fill-check-faults fill-extraction
 
 all: place
 
@@ -371,6 +372,61 @@ RELEASE_VIEWS := views/npd.lef views/npd_slow.lib views/npd_fast.lib
 release-views: $(VIEWS)
 	mkdir -p views
 	cp $(BUILD)/views/npd.lef $(BUILD)/views/npd_slow.lib $(BUILD)/views/npd_fast.lib views/
+
+ifeq ($(RELEASE),4.1)
+# ----------------------------------------------------------------------------
+# Timing with the fill tied to ground
+# ----------------------------------------------------------------------------
+# The extraction leaves the fill out, so a copy of the final layout with its
+# fill tied to VSS is extracted and timed by mode and corner, and its timing
+# models are written as an estimate pair beside the release's.
+GROUND_REPORTS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(BUILD)/report/ground_fill/$(mode)_$(corner)/slack.tsv))
+GROUND_VIEWS   := $(BUILD)/views/npd_slow_grounded.lib $(BUILD)/views/npd_fast_grounded.lib
+
+ground-fill: $(GROUND_REPORTS) $(GROUND_VIEWS)
+
+$(BUILD)/ground_fill/inputs.sha256: FORCE | $(BUILD)/final/npd.def
+	$(call stamp,$@,$(FLOW_COMMON) flow/config_fill.tcl flow/ground_fill.tcl $(BUILD)/final/npd.def)
+
+$(BUILD)/ground_fill/npd.odb $(BUILD)/ground_fill/npd.def &: $(BUILD)/ground_fill/inputs.sha256
+	$(call layout,ground_fill,$(BUILD))
+
+$(BUILD)/ground_fill/npd_slow.spef $(BUILD)/ground_fill/npd_fast.spef &: $(BUILD)/ground_fill/npd.def flow/extract.tcl
+	$(call extract,ground_fill,$(BUILD))
+
+$(BUILD)/report/ground_fill/%/slack.tsv: $(BUILD)/ground_fill/npd_slow.spef $(BUILD)/ground_fill/npd_fast.spef \
+                                         $(BUILD)/report/final/inputs.sha256
+	$(call report,ground_fill,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(BUILD))
+
+# The views recipe logs by corner alone, so the estimate's logs are renamed,
+# and the release's own models are written after them.
+$(GROUND_VIEWS) &: $(BUILD)/views/inputs.sha256 $(BUILD)/ground_fill/npd_slow.spef $(BUILD)/ground_fill/npd_fast.spef
+	NPD_PARASITICS=ground_fill $(call views,slow,$(BUILD))
+	mv $(BUILD)/views/views_slow.log $(BUILD)/views/views_slow_grounded.log
+	NPD_PARASITICS=ground_fill $(call views,fast,$(BUILD))
+	mv $(BUILD)/views/views_fast.log $(BUILD)/views/views_fast_grounded.log
+
+$(VIEWS): | $(GROUND_VIEWS)
+
+views: $(GROUND_VIEWS)
+
+# Both slacks at both corners in both modes with the fill tied to ground, and
+# damaged copies of a report, which must fail
+ground-fill-check: $(GROUND_REPORTS)
+	python3 scripts/check_slack.py $(GROUND_REPORTS)
+
+ground-fill-check-faults: $(GROUND_REPORTS)
+	python3 scripts/check_slack.py --fault-test $(GROUND_REPORTS)
+
+# The sign-off's extractor on the final layout against the same layout
+# before its metal fill went in, net by net
+fill-extraction: $(BUILD)/final/npd_slow.spef $(BUILD)/fill/npd.odb $(BUILD)/ground_fill/npd_slow.spef
+	$(call extract,fill/cells,$(BUILD))
+	python3 scripts/compare_spef.py $(BUILD)/fill/cells/npd_slow.spef $(BUILD)/final/npd_slow.spef \
+	  --def $(BUILD)/final/npd.def | tee $(BUILD)/fill/extraction.txt
+	python3 scripts/compare_spef.py $(BUILD)/fill/cells/npd_slow.spef $(BUILD)/ground_fill/npd_slow.spef \
+	  --def $(BUILD)/final/npd.def | tee $(BUILD)/fill/extraction_grounded.txt
+endif
 
 picture: place
 	$(call draw,flow/picture.tcl)
@@ -636,7 +692,8 @@ OWN_CHECKS     := check-floorplan check-final check-fill check-fill-faults pin-c
                   compare-abstract equivalence-final scan-shift-final xprop lane-latency drain gate-check \
                   mbist-faults phase-power bank-reads check-lef check-lef-faults check-liberty \
                   check-liberty-faults clock-report spare-check spare-check-faults access-counts \
-                  access-counts-faults density
+                  access-counts-faults density ground-fill ground-fill-check ground-fill-check-faults \
+                  fill-extraction
 REPORT_CHECKS  := drop-share drop-share-faults selftest-power selftest-power-faults access-power \
                   access-power-faults
 else
@@ -1078,7 +1135,8 @@ sp-%: $(SP)/release.mk
 # Release 4.0's layout with fill on Activ, GatPoly, Metal1 to Metal5 and
 # TopMetal1, and no change of function. It is built in a copy of release
 # 4.0's sources with fill/ beside them; the copy's RELEASE 4.1 adds the fill
-# stage between the repair and the final stage. The copy starts from release
+# stage between the repair and the final stage, and fill/eco.patch makes a
+# later repair take all metal fill out first. The copy starts from release
 # 4.0's stages up to the repair and its final layout, rebuilt here and held
 # to their hashes, so that it fills exactly release 4.0's layout.
 # fill-TARGET makes TARGET there.
@@ -1109,7 +1167,7 @@ base-check-4.1: fill-final fill-gds
 # Release 4.1's committed abstract and timing models
 release-views-4.1: fill-views
 	mkdir -p views/4.1
-	cp $(addprefix $(FILL)/build/npd/views/npd,.lef _slow.lib _fast.lib) views/4.1/
+	cp $(addprefix $(FILL)/build/npd/views/npd,.lef _slow.lib _fast.lib _slow_grounded.lib _fast_grounded.lib) views/4.1/
 
 fill-%: $(FILL)/release.mk $(FILL)/build/base/final/npd.odb
 	$(MAKE) --no-print-directory -C $(FILL) $*
