@@ -5,8 +5,8 @@ npd NPRACH beamspace detector: review
 1 Findings
 ==========
 
-The findings of eight reviews of the plan are kept here, those of release
-4.0's review in section 2. R and S come from
+The findings of nine reviews of the plan are kept here, those of release
+4.0's review in section 2 and those of release 4.1's in section 3. R and S come from
 the two reviews of release 1.0, E from the review of the release 1.1 change,
 G from the review of the 125 MHz grade (release 2.0), P from the review of
 its power recovery (release 2.1), C from the review of the compact
@@ -235,3 +235,69 @@ outline arithmetic, the column below the keep-out, pin room on each edge, the
 beam-group buffer's parities at group boundaries and stretched slots, the
 latency, the search's cycles, the self-test's cycles, the access energies and
 the bank-read timing.
+
+
+3 Release 4.1
+=============
+
+The plan's release 4.1 section was reviewed once more, by one reviewer who had
+no part in it. The reviewer worked the layer densities through from the kit's
+cell and macro layouts in the deck's frame (the whole outline, keep-out
+included), with the kit's density and fill rules, the macros' LEF and GDS and
+the sign-off's rules. Its five findings are listed in the following table.
+
++------+----------------------------------------------+----------+----------------------------------------------+------------------------------------------+
+| ID   | Failing case                                 | Severity | Fix, or reason for none                      | Covered by                               |
++======+==============================================+==========+==============================================+==========================================+
+| F1   | Metal1 cannot reach M1.j (35% of the         | high     | Every layer is budgeted on release 4.0's     | The budget table (run 65 for release     |
+|      | outline) under the first fill rules. The     |          | layout in the deck's frame before the fill   | 4.0); the sign-off's DRC with density on |
+|      | macros, cells and fill-cell rails give about |          | stage (plan, section 15.2). The decap cells  | npd_125_fill (M1.j, M1Fil.h); make       |
+|      | 28%. The flow's stock Metal1 fill shape (2   |          | that tile the fill runs bring Metal1 to      | fill-check-fill, which fails on a        |
+|      | by 5 um, 1.0 um apart) needs 4.0 um in a     |          | about 44%, and Metal1 fill goes wherever     | planted layer left without fill          |
+|      | rail gap of 3.34 um, so no row takes fill,   |          | tiles of 1.0 um or more fit outside the      |                                          |
+|      | and the northeast window also misses         |          | logic and decap cells. Halos take fill on    |                                          |
+|      | M1Fil.h. The halos were both closed and open |          | every layer.                                 |                                          |
+|      | to fill.                                     |          |                                              |                                          |
++------+----------------------------------------------+----------+----------------------------------------------+------------------------------------------+
+| F2   | With the density deck on, TM2.c (TopMetal2   | high     | Density stays on. TM2.c stands in            | The sign-off run of npd_125_fill, open   |
+|      | at least 25% of the outline) marks every     |          | signoff/pending as a row whose reason starts | on that row alone; make fill-check-fill  |
+|      | run, since the block draws no TopMetal2, and |          | with 'tool:', and the fill check's TopMetal2 | (TopMetal2 empty) and make               |
+|      | the DRC allows no marker, so the level can   |          | rule stands in. Release 4.1 ends SIGNOFF     | fill-check-floorplan (no fill on         |
+|      | never end SIGNOFF PASS.                      |          | OPEN on that row alone and fails the release | TopMetal2), each failing on a planted    |
+|      |                                              |          | bars, so release 4.0 stays the signed-off    | TopMetal2 shape                          |
+|      |                                              |          | release (plan, section 15.6).                |                                          |
++------+----------------------------------------------+----------+----------------------------------------------+------------------------------------------+
+| F3   | An ECO that takes fill out only around the   | medium   | A repair takes out all metal fill first, and | The repair stage of release 4.1's copy   |
+|      | nets that it touches routes new wire past    |          | the decap cells go with the fill cells. The  | (fill/eco.patch); the fill stage, which  |
+|      | fill that stays. About 40 fill shapes along  |          | whole fill stage then runs again on its      | refuses a database that holds fill; make |
+|      | 250 um of new Metal2 and Metal3 wire are met |          | result, and density is judged again (plan,   | fill-check-fill (floating), which fails  |
+|      | at the router's 0.21 um, under the fill      |          | section 15.5).                               | on a planted fill shape against a signal |
+|      | rule's 0.42 um, or shorted.                  |          |                                              | wire; the sign-off's DRC and shorts      |
+|      |                                              |          |                                              | trace                                    |
++------+----------------------------------------------+----------+----------------------------------------------+------------------------------------------+
+| F4   | Activ fill may go only outside every cell    | medium   | Activ tiles in the gaps of removed fill      | The budget table; the sign-off's DRC     |
+|      | outline, and the halos add about 0.7 to 1.1  |          | cells hold less Activ than the fill cells    | with density on npd_125_fill (AFil.g,    |
+|      | points, so release 4.0's unfilled Activ      |          | (plan, section 15.4). The fill stage tiles   | AFil.g2); make fill-check-fill (cell     |
+|      | would have to be about 34% of the outline,   |          | each run of 4 sites or more again with the   | outlines), which fails on a planted      |
+|      | or AFil.g stays open. It is 32.42% (run 65). |          | kit's decap cells (about 50% Activ against   | Activ shape over a cell                  |
+|      |                                              |          | 36.7%), which brings Activ to about 35.7%,   |                                          |
+|      |                                              |          | and Activ and GatPoly fill go outside every  |                                          |
+|      |                                              |          | cell and macro.                              |                                          |
++------+----------------------------------------------+----------+----------------------------------------------+------------------------------------------+
+| F5   | If the sign-off's extraction leaves fill     | medium   | Extractions with and without fill are        | The extraction comparison with and       |
+|      | out, a path at +0.05 ns without fill and     |          | compared on the same nets. If fill is left   | without fill in the run record; setup    |
+|      | -0.05 ns with grounded fill passes a repair  |          | out, repairs ahead of fill use the           | and hold at slow and fast with grounded  |
+|      | ahead of fill, and the hand-off Liberty      |          | grounded-fill parasitics by corner, and the  | fill                                     |
+|      | equals release 4.0's, so the chip times the  |          | hand-off Liberty at slow and fast comes from |                                          |
+|      | block without its fill.                      |          | the grounded-fill extraction, marked as an   |                                          |
+|      |                                              |          | estimate, with the fill-blind pair beside it |                                          |
+|      |                                              |          | (plan, section 15.7).                        |                                          |
++------+----------------------------------------------+----------+----------------------------------------------+------------------------------------------+
+
+The reviewer found the rest of what it worked through sound: the northeast
+window with the keep-out (24.1% of its area, the rest needing about 33%, which
+the macros' own metal helps on Metal1 to Metal4), fill over the macros on
+Metal5 and TopMetal1, TopMetal1 near 40% with straps and fill against its
+maximum of 70%, Metal2 to Metal5 under their maxima, GatPoly's 15%, the power
+cost of the fill (about 0.5 mW), the static drop, setup with about 10% more
+wire capacitance, the abstract, LVS with floating fill and the DRC's run time.

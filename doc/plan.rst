@@ -2022,3 +2022,280 @@ that no later step uses (two accumulator read hits with the lane compare
 stuck, a beam-group read hit and the extra search read) each fail the check.
 The gate check fails on the two accumulator read hits alone, whose read gates
 then open in 11.96% of the cycles against a bar of 7.45% (run 61).
+
+15 Release 4.1: release 4.0 filled
+==================================
+
+15.1 Release
+------------
+
+The next die's integration fills the chip around its hard macros and not
+inside them. The block's abstract obstructs Metal1 to TopMetal1 over the whole
+outline less the keep-out, so the chip's filler cannot reach into the block,
+and the block must meet the kit's density rules on its own layers and be timed
+with its own fill. Release 4.0 carries no fill, and most of its layers lie
+below the kit's minima (section 15.2). Release 4.1 is release 4.0 with fill on
+Activ, GatPoly, Metal1 to Metal5 and TopMetal1.
+
+Release 4.1 is a drop-in for release 4.0. The RTL, outline, keep-out, macros,
+pins, pin positions and abstract are release 4.0's, and so are the netlist,
+placement and routing unless a path with fill needs a repair, which the
+release history then lists. The timing models, parasitics and GDS are written
+again from the filled layout. The sign-off level is ``npd_125_fill``, with the
+clocks, modes, port prefixes and macro instance names of ``npd`` and the
+limits of ``npd_125_sp`` with the kit's density rules on (``decks.density``).
+Make builds it in a copy of release 4.0's sources with ``fill/`` beside them
+and ``fill/eco.patch`` (``make fill-TARGET``). The copy takes release 4.0's
+stages up to the repair and its final layout from release 4.0's copy, and the
+fill stage holds that layout to release 4.0's recorded hashes
+(``sp/release-4.0.sha256``) before it starts, so that it fills exactly
+release 4.0's layout. Releases 1.0 to 4.0 stay buildable and signed off from
+the same tree, each equal to its recorded hashes.
+
+15.2 Density budget
+-------------------
+
+The kit's density deck divides each layer's area by the whole outline,
+keep-out included, which is 2,239,888 um². The budget is given in the
+following table. It lists the kit's global rule, release 4.0's unfilled
+density as the sign-off's DRC with the density deck reads it (run 65), the
+room for fill, which is the most fill in points of the outline that the rules
+of section 15.4 allow, and the density that the fill stage aims at. The room
+for metal fill was measured on the layout with its decap cells, and the room
+for Activ fill on release 4.0's layout.
+
+===========  ============  ===========  =============  =============
+Layer        Global rule   Release 4.0  Room (points)  Aim
+===========  ============  ===========  =============  =============
+Activ        35 to 55%     32.42%       0.9 to 1.1     all that fits
+GatPoly      at least 15%  19.64%       not budgeted   all that fits
+Metal1       35 to 60%     28.29%       2.9            all that fits
+Metal2       35 to 60%     15.76%       21.1           37%
+Metal3       35 to 60%     18.56%       19.1           37%
+Metal4       35 to 60%     19.54%       22.7           37%
+Metal5       35 to 60%     10.21%       43.4           37%
+TopMetal1    25 to 70%     11.23%       32.5           27%
+TopMetal2    at least 25%  0%           none           none
+===========  ============  ===========  =============  =============
+
+The deck also judges Activ and each metal in windows of 800 by 800 um, 12 on
+this outline. In release 4.0, Metal1 lies below the window minimum of 25% in 2
+of them and Metal2 to Metal5 in all 12. The northeast window holds the
+keep-out as 24% of its area, so the rest of that window must reach about 33%.
+
+Activ cannot reach its minimum by fill alone. Activ fill may go only outside
+every cell and macro outline, and there (halos, channels and the core margin)
+it adds about 0.9 to 1.1 points, 20,000 to 24,000 um². Activ therefore gains
+most from the decap cells that take the place of fill cells in the rows
+(section 15.4), which bring it to about 35.7%, so that with the fill outside
+the cells it is expected near 36.6 to 36.8%. The decap cells also bring
+Metal1 to about 44% with their rails and plates, which leaves room for 2.9
+points of Metal1 fill beside the logic and decap cells. Metal2 and Metal3 are
+filled close to the most that fits. Metal5 and TopMetal1 take fill over the
+macros too, so they have the most room (design review, F1 and F4).
+
+15.3 Where fill goes
+--------------------
+
+Fill is placed by layer and by place as given in the following table. A place
+marked fill takes tiles wherever they keep the kit's fill spacing to every
+drawn shape of the layer.
+
+============================  ======  ================  =================  ==============
+Place                         Metal1  Metal2 to Metal4  Metal5, TopMetal1  Activ, GatPoly
+============================  ======  ================  =================  ==============
+Keep-out, 3.0 um margin       none    none              none               none
+Outline, 3.0 um margin        none    none              none               none
+Macros                        none    none              fill               none
+Halos, channels, core margin  fill    fill              fill               fill
+Logic and decap cells         none    fill              fill               none
+Fill cells                    fill    fill              fill               none
+============================  ======  ================  =================  ==============
+
+TopMetal2 takes no fill anywhere, since it belongs to the top level. The
+margin of 3.0 um is the kit's largest fill-to-metal spacing (TopMetal1 and
+TopMetal2 fill), so the top level's wires and fill at the block's edge keep
+their spacing without knowing the block's shapes. Metal1 to Metal4 take no
+fill over a macro, since the macro's abstract obstructs them, while the kit's
+macros draw nothing on Metal5 and TopMetal1. Activ and GatPoly fill may not
+lie over a cell, since a shape added to the GDS alone may not put a device
+layer into a cell.
+
+The metal fill goes into the database as fill (DEF ``FILLS``), so that the
+final DEF and the GDS hold the same shapes. Activ and GatPoly have no layer in
+the LEF, so their fill goes into the GDS's top cell alone, on the kit's filler
+datatype. All fill is floating and touches no net, so LVS and the opens and
+shorts trace see release 4.0's nets.
+
+15.4 Fill stage
+---------------
+
+The fill stage runs on the routed database after the repair stage and before
+the final stage, the GDS and the views (``flow/fill.tcl``, with its settings
+in ``flow/config_fill.tcl``). It refuses a database that already holds fill.
+
+Taking the fill cells out of long runs and putting Activ fill tiles in their
+gaps adds no Activ. A fill cell (``sg13g2_fill_8``) already holds 5.33 um² of
+Activ in its 14.52 um², as tie strips under both rails, and 5.23 um² of
+GatPoly. A tile in the gap must keep 1.1 um from the neighbouring row's
+contacts at the VSS rail and 1.0 um from the NWell that the next row's cells
+carry 0.39 um into the row. That leaves a band about 1.2 um tall, about 32% of
+the row, so the tile holds less Activ than the cell that it replaces, and the
+well ties go with the cell. The kit's decap cells hold more Activ than its
+fill cells, as the following table shows (areas in um², as the kit's cell
+layouts draw them).
+
+==================  =====  ======  ======  ============
+Cell                Sites  Area    Activ   Activ share
+==================  =====  ======  ======  ============
+``sg13g2_fill_8``   8      14.52   5.33    36.7%
+``sg13g2_decap_8``  7      12.70   6.361   50%
+``sg13g2_decap_4``  4      7.26    3.538   49%
+``sg13g2_fill_2``   2      3.63    1.069   29%
+``sg13g2_fill_1``   1      1.81    0.429   24%
+==================  =====  ======  ======  ============
+
+The stage's first step therefore tiles the rows again. A run is a row's
+abutting fill cells between two other cells. Each run of 4 sites or more is
+taken out and tiled again in its orientation with the cells of the table
+other than ``sg13g2_fill_8``, chosen by a table over run length for the most
+Activ. The decap cells connect to VDD and VSS alone and are spacer cells like
+the fill cells, so the routing and the timing paths stay release 4.0's. On
+release 4.0's layout the step replaced 59,032 fill cells in runs by 20,865
+``sg13g2_decap_8`` cells, 37,284 ``sg13g2_decap_4`` cells and fill cells of 2
+and 1 sites for the rest. Activ rises from 32.42% to about 35.7% before the
+fill outside the cells, and Metal1, since the decap cells add their rails and
+plates, to about 44% (measured on release 4.0's layout).
+
+The layout with its decap cells is then written to GDS, and
+``scripts/fill_shapes.py`` draws the fill from it, layer by layer. The
+candidate area of a metal layer is the outline less the margins of section
+15.3, less the macros on Metal1 to Metal4, less the logic and decap cells on
+Metal1, and less 0.42 um (TopMetal1 3.0 um) around every drawn shape of the
+layer. Tiles of 1.0 to 5.0 um a side (TopMetal1 5.0 to 10.0 um), 0.42 um apart
+(TopMetal1 3.0 um), are placed in passes of shrinking size. Each tile stands
+in a footprint grown by half a spacing, so that tiles keep their spacing to
+each other and stay inside the candidate area. The area is cut into windows
+of 100 um, since a polygon with many holes fills slowly, and a tile that
+reaches out of the candidate area is dropped. The tiles are then thinned
+evenly, in order of position, to the layer's aim in the table of section
+15.2. Metal1 keeps all the fill that fits, up to its maximum of 60%. The
+second step of ``flow/fill.tcl`` puts the metal tiles into the database as
+fill, and the final stage reads that database.
+
+Activ and GatPoly fill are drawn in the same run outside every cell and macro
+outline and the margins, at the kit's fill widths and spacings to Activ,
+GatPoly, contacts, implants and NWell (AFil and GFil rules), GatPoly after
+Activ and clear of it. ``scripts/add_fill.py`` adds those shapes to the GDS's
+top cell after the GDS merge.
+
+15.5 Repairs after fill
+-----------------------
+
+A repair on the filled layout takes out all metal fill first, routes, and then
+runs the whole fill stage again on its result, and the density is judged
+again. Fill that stayed beside a new wire would meet it at the router's
+spacing (0.21 um on Metal2 and Metal3) rather than at the fill rule's 0.42 um,
+or short to it (design review, F3). In release 4.1's copy the repair stage
+(``fill/eco.patch``) can start from the filled database and destroys every
+fill shape before it reads the constraints. Its removal of the filler cells
+takes the decap cells out with the fill cells, since both are spacer cells,
+and it places plain fill cells again before detailed routing, so the fill
+stage tiles the runs again from the start.
+
+15.6 Density and TM2.c
+----------------------
+
+Every density rule is judged by the sign-off's DRC with the density deck on,
+over the outline with the keep-out empty. Beside the global rules of section
+15.2, Activ and each metal must reach 25% in every window of 800 by 800 um,
+Activ may reach at most 65% there and the metals at most 75%. ``make
+fill-density`` measures the final GDS globally and by window with the deck's
+own values.
+
+TopMetal2's global minimum (TM2.c, 25%) cannot hold for a block that draws no
+TopMetal2, which the requirements leave to the top level. The sign-off's
+density switch runs the kit's chip deck whole and cannot leave one rule out,
+so TM2.c is the one density item that the sign-off cannot judge for this
+block. It stands in ``signoff/pending`` as a row whose reason starts with
+'tool:', and the rule of ``check-fill`` (section 15.9) that TopMetal2 holds
+nothing stands in for it. The top level meets TM2.c over the chip. Release 4.1 therefore ends
+SIGNOFF OPEN on that row alone and fails the release bars on it, which allow
+nothing open, so release 4.0 stays the signed-off release, and the README must
+say both (design review, F2). Every other density rule must pass.
+
+15.7 Timing with fill
+---------------------
+
+The sign-off extracts its parasitics from the database. Whether that
+extraction counts the fill shapes is found by extracting the routed database
+with and without its metal fill and comparing the capacitance of the same
+nets, in all, by clock and signal nets and by layer. The run record gives the
+comparison.
+
+If the extraction counts the fill, the sign-off's timing, power and drop are
+those of the filled block, and the views are written from them. If it leaves
+the fill out, the README says so, and the effect of the fill is estimated with
+a model that overstates floating fill. Every metal fill shape is tied to VSS
+in a copy of the final layout that serves extraction and timing alone, never
+the GDS or LVS, and that copy is extracted and timed at slow and fast with the
+sign-off's uncertainties and derates. Setup and hold must then keep positive
+slack with that estimate as well as in the sign-off. A repair ahead of fill
+works against the grounded-fill parasitics of each corner rather than the
+fill-blind ones, so that it converges. The hand-off Liberty at slow and fast
+is then written from the grounded-fill extraction, marked as an estimate, with
+the fill-blind pair beside it (design review, F5). A repair makes the netlist
+differ from release 4.0's, and the release history lists it.
+
+15.8 Hand-off
+-------------
+
+The abstract stays release 4.0's, since its obstruction already covers the
+fill, and ``make fill-compare-abstract`` holds it to ``views/4.0/npd.lef``.
+The timing models at slow and fast are written from the filled layout, and
+``make release-views-4.1`` copies them with the abstract to ``views/4.1``.
+The GDS with its fill, the parasitics, the netlist and the constraints are
+built as for release 4.0.
+
+The integration notes must give the density of each layer with fill, globally
+and in its worst window, the fill-free keep-out and edge margin, and the
+timing and power with fill against release 4.0's. They must also state what
+the top level must not do, which is to fill inside the outline, and what it
+must do, which is to draw TopMetal2 and its fill over the block and meet TM2.c
+over the chip. TopMetal2 over the block couples only to the block's
+TopMetal1.
+
+15.9 Test
+---------
+
+The RTL does not change, so the locked testbench and release 4.0's bench patch
+run unchanged, on RTL and at gate level, and the final netlist is proved equal
+to the RTL as in release 4.0. The project's own checks of the fill are given
+in the following table (``make fill-TARGET``).
+
+======================  ========================================  ============================
+Target                  Holds                                     Planted faults
+======================  ========================================  ============================
+``check-fill``          The final GDS and DEF: keep-out, its      Nine, each aimed at one rule
+                        margin, the edge margin and TopMetal2     (``check-fill-faults``)
+                        empty, no fill on Metal1 to Metal4 over
+                        a macro, no Activ or GatPoly fill over a
+                        cell, every fill shape floating, every
+                        layer of section 15.3 filled, the DEF's
+                        fill equal to the GDS's, and the same
+                        cells and macros in both
+``check-floorplan``     No DEF fill in the keep-out, outside the  Fill in the keep-out, fill
+                        die or on TopMetal2                       on TopMetal2
+``pin-check``           Footprint and pins equal to release       As in release 4.0
+                        4.0's
+``compare-abstract``    Abstract equal to release 4.0's           None
+``density``             Density of each layer, globally and by    None, since the sign-off's
+                        window                                    DRC judges the rules
+======================  ========================================  ============================
+
+The sign-off configuration of ``npd_125_fill`` plants three faults of its own
+in the step that adds the GDS's fill, each of which ``check-fill`` must catch:
+a Metal2 fill shape in the keep-out, a Metal2 fill shape against a signal
+wire's edge, and Metal3 left without fill. Once released, release 4.1 is held
+to its recorded final DEF and GDS in the same way as the earlier releases
+(``make base-check-4.1``).
