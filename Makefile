@@ -269,18 +269,28 @@ ifeq ($(RELEASE),4.1)
 # fill cell runs tiled again with decap cells, then its metal fill drawn from
 # that layout's GDS and put into the database. The fill of Activ and GatPoly
 # goes into the GDS alone.
+# A later repair fills its own result instead (FILL_SOURCE=eco, with
+# fill/eco.patch taking the metal fill out first), and its notes then list
+# the change.
 FILL_THREADS := 4
+FILL_SOURCE  ?= ../base/final
+ifeq ($(FILL_SOURCE),../base/final)
+FILL_INPUTS  := $(BASE)/final/npd.odb $(BASE)/final/npd.def $(BASE)/final/npd.gds
+else
+FILL_INPUTS  := $(BUILD)/$(FILL_SOURCE)/npd.odb
+endif
 
 fill: $(BUILD)/fill/npd.odb
 
-$(BUILD)/fill/inputs.sha256: FORCE | $(BASE)/final/npd.odb
+$(BUILD)/fill/inputs.sha256: FORCE | $(BUILD)/$(FILL_SOURCE)/npd.odb
 	$(call stamp,$@,$(FLOW_COMMON) flow/config_fill.tcl flow/fill.tcl scripts/fill_shapes.py \
-	  scripts/gds_merge.py sp/release-4.0.sha256 $(BASE)/final/npd.odb $(BASE)/final/npd.def $(BASE)/final/npd.gds)
+	  scripts/gds_merge.py sp/release-4.0.sha256 $(FILL_INPUTS))
 
 $(BUILD)/fill/npd.odb $(BUILD)/fill/npd.def $(BUILD)/fill/device_fill.txt &: $(BUILD)/fill/inputs.sha256
-	cd $(BASE) && sha256sum --check $(CURDIR)/sp/release-4.0.sha256
+	if [ "$(FILL_SOURCE)" = ../base/final ]; then cd $(BASE) && sha256sum --check $(CURDIR)/sp/release-4.0.sha256; \
+	  else echo "fill: the source is $(FILL_SOURCE), not release 4.0's final layout"; fi
 	mkdir -p $(BUILD)/fill
-	NPD_FILL_STEP=cells NPD_FILL_SOURCE=../base/final $(call layout,fill,$(BUILD))
+	NPD_FILL_STEP=cells NPD_FILL_SOURCE=$(FILL_SOURCE) $(call layout,fill,$(BUILD))
 	mv $(BUILD)/fill/fill.log $(BUILD)/fill/cells.log
 	$(call merge_gds,$(BUILD)/fill/cells/npd.def,$(BUILD)/fill/cells/npd.gds)
 	$(PYTHON_EXE) scripts/fill_shapes.py --gds $(BUILD)/fill/cells/npd.gds --keepout $(KEEPOUT) \
