@@ -41,7 +41,11 @@ def main():
         top.shapes(layout.layer(layer, datatype)).insert(db.Box(x1, y1, x2, y2))
         counts[name] = counts.get(name, 0) + 1
 
-    layout.write(args.gds)
+    # No timestamps, so that the same layout gives the same file
+    options = db.SaveLayoutOptions()
+    options.format = "GDS2"
+    options.gds2_write_timestamps = False
+    layout.write(args.gds, options)
     print("add_fill: %s" % ", ".join("%d %s shapes" % (count, name) for name, count in sorted(counts.items())))
     return 0
 
