@@ -271,7 +271,8 @@ ifeq ($(RELEASE),4.1)
 # goes into the GDS alone.
 # A later repair fills its own result instead (FILL_SOURCE=eco, with
 # fill/eco.patch taking the metal fill out first), and its notes then list
-# the change.
+# the change. Every later make call then needs FILL_SOURCE=eco too, or the
+# stamp names release 4.0's layout again.
 FILL_THREADS := 4
 FILL_SOURCE  ?= ../base/final
 ifeq ($(FILL_SOURCE),../base/final)
