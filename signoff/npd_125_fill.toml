@@ -40,7 +40,7 @@ needs   = ["build/base/final/npd.odb", "build/base/final/npd.def", "build/base/f
 patch   = "fill/faults/fill_on_signal_wire.patch"
 build   = "make gds"
 command = "make check-fill"
-says    = "overlapping or touching a drawn shape"
+says    = "1 fill shape overlapping or touching a drawn shape"
 needs   = ["build/base/final/npd.odb", "build/base/final/npd.def", "build/base/final/npd.gds",
            "$build/fill/npd.odb", "$build/fill/npd.def", "$build/fill/device_fill.txt",
            "$build/final/npd.odb", "$build/final/npd.def", "$build/final/npd.v", "$build/final/npd.gds"]
