@@ -2,7 +2,7 @@
 npd NPRACH beamspace detector: release history
 ==============================================
 
-npd has seven releases, which the README lists with their commits, runs and
+npd has eight releases, which the README lists with their commits, runs and
 make targets (README, section 2). Each was signed off from a clean checkout
 of its commit, and each stays buildable from the present tree: release 1.0 in
 the tree itself, every later release in a copy of the project under
@@ -949,3 +949,113 @@ side, 560 s. Runs 63 and 64 signed release 4.0 off again under the release
 bars with the check's planted fault. Run 63 failed only because two planted
 faults' copies lacked a generated case file, and run 64 passed with all
 thirteen faults caught, its final DEF and GDS equal to the recorded hashes.
+
+Open and noted for release 4.0, and so for release 4.1, which keeps its
+netlist and placement, are the following items.
+
+* Release 4.0's sign-off passes the mutant bars at 26 of 30 and 17 of 20, with seven survivors that no port can show
+  (runs 52 and 53). Tried against the project's checks (run 61), the four extra bank reads (a beam-group read hit,
+  two accumulator read hits with the lane compare stuck and an extra search read) fail the access count check, and
+  the two accumulator read hits the gate check too. The read gate stuck open and the self-test's ``mode`` register
+  without its reset fail the gate check. One bit of one collar's check-mode inversion fails no check: only a
+  self-test aimed at that very bit of ``u_accbank_l0`` would show it (the bench aims at bits 63 and 16 of that
+  macro, and checking all 64 bits would take 64 self-tests).
+* At two lanes, release 4.0's pacing takes a late fifth beat one cycle later where an odd stretch would break the
+  even slot distance that the accumulator banks need; the 125 MHz grade runs at one lane, where pacing is release
+  3.1's.
+* Release 4.0's placer put the timing search in the southeast and the lane in the northeast rather than as the plan
+  drew them; the worst path (+0.385 ns) lies inside the search's new pair-read logic, less margin than release 3.1's
+  +0.567 ns.
+* Release 4.0's die is the largest under the limit (2,239,888 of 2,240,000 um²); the band is 4% smaller than release
+  3.1's and its trials left no routing margin to give away at 65.0% (run 51).
+* The power analysis takes the macros' access energy from their Liberty by the state of their enables, which it
+  treats as independent, and so counts a macro that accesses in every cycle at about a third. Counted by accesses,
+  release 4.0 draws 20.30 mW and release 3.1 20.96 mW on the sign-off workload (runs 53 and 55), within the goal of
+  22.5 mW, so releases 2.1 to 3.1, whose macros make the same accesses, are not over it. The phase method's
+  32-repetition mix counted that way reads 25.85 mW for release 4.0 and 27.62 mW for release 3.1, over the mix limit
+  of 26.46 mW for 3.1. That limit is set by release 2.0's figure from the analysis, so the check stays on the
+  analysis's figures.
+* The static drop was computed with the feed points that the integration notes assume (TopMetal2 straps every 200
+  um); another strap plan at the top level needs ``make sp-power-sources`` and a new run. The power and the drop
+  rest on the SRAMs' typical Liberty and abstract, and are estimates (integration notes, section 12). The block's
+  share of the drop (0.1% a rail) is a project check on the sign-off's report, since the locked limit of 3% cannot
+  be tightened in the configuration (an included limit cannot be set again).
+* The sign-off's rtl check rests on 20,000 random cycles for 386 of release 4.0's 17,078 compare points (run 64; the
+  release history gives releases 1.0 to 2.1, and releases 3.0 and 3.1 have no count). Its DRC leaves out metal
+  density and the inside of the SRAM macros; the block carries no fill, and ``make density`` shows which density
+  minima the top level's fill must meet (integration notes, section 8).
+* A gate that opens more often than its bank loads changes no port, so the locked bench cannot see it. The gate check
+  bars each gate's open share at its expected share plus a tenth; hand-made mutants of every enable stuck at 1 fail
+  that bar and pass the locked bench. The gate check and the drain bench reach inside the design, so they run as the
+  project's own checks and not as the sign-off's extra benches.
+* Synthesis warns that before any reset the netlist's clock gates give an unknown where the RTL has a value. The
+  sign-off's gate-level runs from random and all-ones starts and the four-state reset run pass; nothing is judged
+  before reset.
+* The phase powers come from short windows, whose mix at 8 repetitions reads above the whole run by the same method
+  (4.9% in release 2.0, run 23, and 1.6% in release 2.1, run 25); they compare the releases and the repetition
+  counts, and the workload goal is judged on the whole run.
+* Two self-test cases are not reachable from the ports: fails of two macros in the same cycle (the lower macro is
+  recorded) and a real fault ahead of the check mode's chosen read. ``START_PENDING`` lasts at most 4 cycles, shorter
+  than a bus write, so a refusal for it alone cannot be shown at the ports; the bench reads it set and refuses the
+  earliest second start.
+
+8 Release 4.1
+=============
+
+Release 4.1 is release 4.0 with fill on Activ, GatPoly, Metal1 to Metal5 and
+TopMetal1 (design plan, section 15; design review, rows F1 to F5), a drop-in
+for release 4.0: the same RTL, netlist, outline, keep-out, macros, pins and
+abstract. It is built in a copy in ``build/fill`` with release 4.0's patches
+and ``fill/eco.patch``. The copy starts from release 4.0's stages up to the
+repair and from its final layout, which the fill stage first holds to
+``sp/release-4.0.sha256``. The fill stage (``flow/fill.tcl``,
+``flow/config_fill.tcl``, ``scripts/fill_shapes.py``) tiles each fill-cell
+run of 4 sites or more again with decap cells, draws the metal fill from the
+GDS of that layout and puts it into the database, and ``scripts/add_fill.py``
+adds the Activ and GatPoly fill to the GDS's top cell. The release is signed
+off with ``signoff/npd_125_fill.toml``, which includes the locked
+``signoff/npd_125_fill.limits.toml``, release 4.0's limits with the kit's
+density rules on.
+
+The densities before and after fill, as the sign-off's density deck reads
+them (runs 65 and 66), are given in the following table in percent of the
+outline; the lowest window is from ``scripts/fill_budget.py`` on the same
+GDS files, over 800 by 800 um windows at a 400 um step.
+
+==========  =======  ==========  ==========  ===============
+Layer       Minimum  4.0 (65)    4.1 (66)    4.1, lowest
+                                             window
+==========  =======  ==========  ==========  ===============
+Activ       35       32.42       37.99       31.63
+GatPoly     15       19.64       20.42       15.69
+Metal1      35       28.29       39.53       33.12
+Metal2      35       15.76       36.37       30.39
+Metal3      35       18.56       36.57       31.46
+Metal4      35       19.54       36.89       31.80
+Metal5      35       10.21       35.69       32.12
+TopMetal1   25       11.23       25.98       21.22
+TopMetal2   25       0.00        0.00        0.00
+==========  =======  ==========  ==========  ===============
+
+Activ and Metal1 rose mostly with the decap cells (8.55 and 9.10 points, less
+the fill cells' 5.29 and 0.79), the metals with fill in the rows (9.9 to
+18.7 points) and, on Metal5 and TopMetal1, over the macros (9.86 and 4.29).
+The halos added 0.5 to 2.3 points on each layer but GatPoly, where the fill
+found almost no room (34 um²). The lowest windows lie in
+the northeast window that holds the keep-out, counted over the whole window.
+
+The sign-off's extraction does not count fill: the filled and the unfilled
+database give the same parasitics, net for net (run 66). With the fill tied
+to ground in an extraction of the flow's own, capacitance rises by 12.7%,
+setup at slow falls to +0.276 ns and hold at fast to +0.083 ns by the flow's
+timer, and the timing models written from that extraction stand beside the
+release's as an estimate (``views/4.1/npd_*_grounded.lib``). The release's
+own models, written from the sign-off's extraction, equal release 4.0's in
+every timing value. No repair was needed.
+
+The runs of the release are 65 (the sign-off's DRC with density on release
+4.0's unfilled layout), 66 (first whole sign-off of the filled layout, with
+the own checks run beside it), 67 (``make signoff`` from a clean checkout,
+recorded), 69 (a later ECO on one added buffer, in a copy) and 70 (CI).
+``make base-check-4.1`` holds a rebuilt release 4.1 to the hashes of run 67
+(``fill/release-4.1.sha256``).
