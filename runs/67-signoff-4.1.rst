@@ -57,7 +57,9 @@ Run 67's sign-off passed every check but two::
 The DRC's only marker is TM2.c, the pending row. The signal-wire fault's
 expected words were those of the fill check's passing line as well; the entry
 now expects the failing count (``1 fill shape overlapping or touching a drawn
-shape``, commit 14e6548), and run 68 read that entry.
+shape``, commit 14e6548). Run 68's sign-off had read its configuration before
+that change and ended the same way (28 passed, faults failed on that entry,
+DRC open on TM2.c), with equal figures.
 
 A faults-only run on run 67's layout at commit 14e6548 (``signoff run
 signoff/npd_125_fill.toml -D build=build/npd --only faults`` with an
