@@ -18,6 +18,12 @@ run 69's sign-off of the ECO copy ran beside it, with a load of about 21 on
 against 537 s in run 62, and the other benches grew alike (release 2.0's
 697 s, release 1.1's 692 s, release 1.0's 555 s). On an idle machine the same
 steps took 560 s and 575 s (run 62, commits a409166 and f4f73fc); since then
-only the release copies step grew, by release 4.1's copy. CI was not timed
-again on an idle machine, so its time within the requirements' 20 minutes
-rests on run 62's.
+only the release copies step grew, by release 4.1's copy. A second pass from
+a clean checkout of commit b4aec6a, with only run 68's sign-off beside it,
+passed again::
+
+    test: 43 passed, 0 failed, 791 s with 5 groups at once
+
+Release 4.0's bench took 753 s there. CI was not timed on an idle machine
+this time; both passes passed every step, and the second stayed within the
+requirements' 20 minutes.
