@@ -179,10 +179,11 @@ or a step of the flow. The findings are listed in the following table.
 |      | read 1.                                      |          |                                              |                                          |
 +------+----------------------------------------------+----------+----------------------------------------------+------------------------------------------+
 | B3   | The self-test gate was open only while the   | high     | The gate is also open while the core's       | The sign-off's gate-level runs from      |
-|      | test runs and in shift. From a random start  |          | synchronized reset is asserted, as every     | three random starts and all ones (runs   |
-|      | with the core in reset the gate stays shut,  |          | gate is (plan, section 13.5).                | 43 and 46); ``make bist-gate-check``     |
-|      | a collar's ``BIST_EN`` flop can hold 1, and  |          |                                              | (open in reset, never outside it on the  |
-|      | that macro ignores the lanes.                |          |                                              | workload)                                |
+|      | test runs and in shift. From a random start  |          | synchronized reset is asserted, as are the   | three random starts and all ones (runs   |
+|      | with the core in reset the gate stays shut,  |          | gates of the replay input, the window        | 43 and 46); ``make bist-gate-check``     |
+|      | a collar's ``BIST_EN`` flop can hold 1, and  |          | context, the combiner, the report word, the  | (open in reset, never outside it on the  |
+|      | that macro ignores the lanes.                |          | register file and the banks' read registers  | workload)                                |
+|      |                                              |          | (plan, section 13.5).                        |                                          |
 +------+----------------------------------------------+----------+----------------------------------------------+------------------------------------------+
 | B4   | The kit's Liberty gives ``BIST_EN`` no       | medium   | ``BIST_EN`` changes only with the memory     | The bound on the ``BIST_EN`` pins at     |
 |      | timing check. Raised in the cycle of the     |          | enables low, with an idle cycle before the   | slow (sign-off's slack); the collar's    |

@@ -86,12 +86,16 @@ it.
   and finished, including the wait for the previous summary word to be accepted
 * while the pacing rule above holds back the fifth beat of a slot
 
+``replay_ready`` follows ``CTRL.ENABLE`` at the first ``clk_core`` edge after its
+write, and after a search it rises at the edge that offers the window's first
+report word.
+
 2.3 Framing
 -----------
 
-After a core reset or an abort command the input accepts and drops beats until
-a beat with ``replay_sop`` high, which starts a window if ``ENABLE`` is 1. Beats
-dropped this way raise no error.
+After a core reset or an abort command the input, while ``ENABLE`` is 1,
+accepts and drops beats until a beat with ``replay_sop`` high, which starts a
+window. Beats dropped this way raise no error.
 
 ``STATUS.FRAME_ERR`` is set in the following cases:
 
@@ -131,7 +135,9 @@ Bits    Detection word                              Summary word
 ======  ==========================================  ==========================================
 
 Timing bin k means a delay of k/64 of the symbol (k x 4.17 us), modulo one
-symbol. The noise mean is the noise sum divided by 768.
+symbol. At a low signal-to-noise ratio the bin can be off by a multiple of 13,
+and a preamble that saturates the beams (above about 100 per antenna on one
+beam) can give a wrong bin. The noise mean is the noise sum divided by 768.
 
 ``SAT`` is 1 when at least one accumulator add of the window clipped, and 0
 otherwise. An add clips when the exact sum of the stored value and the product
@@ -152,7 +158,8 @@ accepted. The sink may hold ``report_ready`` low for any time. The next window
 cannot start its search until its predecessor's summary word has been accepted,
 and the input stays not ready in the meantime, so no word is lost. With an
 always-ready sink the summary word is offered within 50,000 cycles of the last
-beat of the window. While ``report_ready`` stays high, the words of one window
+beat of the window, or of the acceptance of the previous window's summary word
+where that is later. While ``report_ready`` stays high, the words of one window
 leave on consecutive cycles.
 
 4 Register map
@@ -190,6 +197,10 @@ and is 1 while a window or search is in progress or report words are unsent.
 ``CMD_PENDING`` is 1 from the write of ``CMD`` until the core has taken the
 command. ``DONE_COUNT`` counts summary words accepted at the report port,
 modulo 256.
+
+The register file sees each core event and level at the first ``clk_cfg`` edge
+after the ``clk_core`` edge that makes it, and the core acts on a ``CMD`` write
+at the second ``clk_core`` edge after it.
 
 4.3 Bus protocol
 ----------------
@@ -237,36 +248,54 @@ reset itself is then recorded in ``STATUS.CORE_RESET``.
 The outcome wherever two requests meet on one register or resource is given in
 the following table.
 
-========================================================  ================================================================
-Case                                                      Outcome
-========================================================  ================================================================
-AXI read and write of one register, same edge             The read returns the value before the write. A read accepted
-                                                          later returns the new value.
-Core event and W1C of its ``STATUS`` bit, same edge       The bit stays set (the event wins).
-``DONE_COUNT`` increment and ``STATUS`` read, same edge   The read returns the count before the increment.
-Configuration write at the carrier's ``replay_sop`` edge  The window uses the value before the write. The new value
-                                                          applies from the next window of that carrier.
-``CMD`` write while pending or core in reset              The write is held off (no ``AWREADY``, ``WREADY``) and performed
-                                                          afterwards. No command is lost or repeated.
-Abort while a window accumulates                          The window is abandoned without words, and beats are dropped
-                                                          until the next ``replay_sop``.
-Abort while a search runs or words wait                   The search finishes and its words are sent normally.
-Abort at the edge that accepts ``replay_sop``             The order is free, so the new window may be kept or abandoned. A
-                                                          testbench accepts either outcome.
-Clip of an abandoned window's add after the next start    The clip counts for no window, so the next window's ``SAT``
-                                                          depends on its own adds alone.
-Clip while a summary word waits at the port               The waiting word keeps the ``SAT`` of its own window.
-Report words of one window                                Detection words in list order (strongest first, ties to the
-                                                          lower candidate), then the summary word. Windows report in
-                                                          replay order.
-Search and lanes on accumulator port A                    Never in the same cycle, because the search starts after the
-                                                          last write has drained and the input is held not ready while it
-                                                          runs.
-Beam-group bank read and write                            Never in the same cycle, because group i writes parity i mod 2
-                                                          and reads the other.
-Accumulator read and write of one address                 Never while the write is in flight, because a candidate occupies
-                                                          one subcarrier per group.
-========================================================  ================================================================
++----------------------------------------------------+--------------------------------------------------------------+
+| Case                                               | Outcome                                                      |
++====================================================+==============================================================+
+| AXI read and write of one register, same edge      | The read returns the value before the write. A read accepted |
+|                                                    | later returns the new value.                                 |
++----------------------------------------------------+--------------------------------------------------------------+
+| Core event and W1C of its ``STATUS`` bit, same     | The bit stays set (the event wins).                          |
+| edge                                               |                                                              |
++----------------------------------------------------+--------------------------------------------------------------+
+| ``DONE_COUNT`` increment and ``STATUS`` read, same | The read returns the count before the increment.             |
+| edge                                               |                                                              |
++----------------------------------------------------+--------------------------------------------------------------+
+| Configuration write at the carrier's               | The window uses the value before the write. The new value    |
+| ``replay_sop`` edge                                | applies from the next window of that carrier.                |
++----------------------------------------------------+--------------------------------------------------------------+
+| ``CMD`` write while pending or core in reset       | The write is held off (no ``AWREADY``, ``WREADY``) and       |
+|                                                    | performed afterwards. No command is lost or repeated.        |
++----------------------------------------------------+--------------------------------------------------------------+
+| Abort from a window's first beat until its search  | The window is abandoned without words, and beats are dropped |
+| starts (the drain and the wait for the previous    | until the next ``replay_sop``.                               |
+| summary word included)                             |                                                              |
++----------------------------------------------------+--------------------------------------------------------------+
+| Abort while a search runs or words wait            | The search finishes and its words are sent normally. Beats   |
+|                                                    | are then dropped without an error until the next             |
+|                                                    | ``replay_sop``.                                              |
++----------------------------------------------------+--------------------------------------------------------------+
+| Abort at the edge that accepts ``replay_sop``      | The order is free, so the new window may be kept or          |
+|                                                    | abandoned. A testbench accepts either outcome.               |
++----------------------------------------------------+--------------------------------------------------------------+
+| Clip of an abandoned window's add after the next   | The clip counts for no window, so the next window's ``SAT``  |
+| start                                              | depends on its own adds alone.                               |
++----------------------------------------------------+--------------------------------------------------------------+
+| Clip while a summary word waits at the port        | The waiting word keeps the ``SAT`` of its own window.        |
++----------------------------------------------------+--------------------------------------------------------------+
+| Report words of one window                         | Detection words in list order (strongest first, ties to the  |
+|                                                    | lower candidate), then the summary word. Windows report in   |
+|                                                    | replay order.                                                |
++----------------------------------------------------+--------------------------------------------------------------+
+| Search and lanes on accumulator port A             | Never in the same cycle, because the search starts after the |
+|                                                    | last write has drained and the input is held not ready while |
+|                                                    | it runs.                                                     |
++----------------------------------------------------+--------------------------------------------------------------+
+| Beam-group bank read and write                     | Never in the same cycle, because group i writes parity i mod |
+|                                                    | 2 and reads the other.                                       |
++----------------------------------------------------+--------------------------------------------------------------+
+| Accumulator read and write of one address          | Never while the write is in flight, because a candidate      |
+|                                                    | occupies one subcarrier per group.                           |
++----------------------------------------------------+--------------------------------------------------------------+
 
 7 Changes in release 1.1
 ========================
@@ -600,9 +629,12 @@ Release 4.0 is release 3.1 with every SRAM bank on a single-port macro that
 holds two beams a word, in a smaller outline. Every report word of a window is
 the same bit for bit, and the clocks, the port budgets, the cycle counts and
 the register map are release 3.1's, but for the self-test's macro fields, the
-width of its bit fields and ``ID``, which reads 0x4E504434. The ports keep
-their edges and their order at new positions, so the macro is not a drop-in
-for release 3.1.
+width of its bit fields and ``ID``, which reads 0x4E504434. At two lanes the
+fifth beat of a slot is also accepted only an even number of cycles after the
+previous fifth beat or, with none since a core reset, an odd number of cycles
+after the reset ends, so a late fifth beat can wait one cycle more. The ports
+keep their edges and their order at new positions, so the macro is not a
+drop-in for release 3.1.
 
 12.1 Register map
 -----------------

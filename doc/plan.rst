@@ -166,7 +166,8 @@ modulo one symbol.
 
 Note that the peak is shallow along one direction. Since 5 x 13 = 65 = 1 mod 64,
 bins d + 13 and d - 13 lie within 0.5% of the metric at bin d, so at a low
-signal-to-noise ratio the reported bin can be off by a multiple of 13.
+signal-to-noise ratio the reported bin can be off by a multiple of 13. A
+preamble strong enough to saturate the 12-bit beams can also give a wrong bin.
 
 The noise sum is the exact sum of ``|A1|^2 + |A6|^2`` over all 48 candidates and
 16 beams (42 bits unsigned), and the noise mean is N = sum / 768. On this scale
@@ -1459,9 +1460,13 @@ idle cycle. The bound and its reason stand in
 The controller's engines and record and the collars run on ``clk_core``
 behind a gate of their own, ``u_mbist.u_clock_gate``, at the root of its
 branch. It is open while the test runs, while ``scan_en`` is 1 and while the
-core's synchronized reset is asserted, as every gate is (section 11.3), so
-that a reset reaches every self-test flop, ``BIST_EN`` among them, from any
-start state (design review, B3). The start toggle's copy and the run flag stay
+core's synchronized reset is asserted, so that a reset reaches every
+self-test flop, ``BIST_EN`` among them, from any start state (design review,
+B3). The gates of the replay input, the window context, the combiner, the
+report word, the register file and the banks' read registers (section 11.3)
+are open in their domain's reset too. Those of the transform, the corner
+turn, the lanes and the timing search are not, so their flops clear only on
+the edge of the synchronized reset. The start toggle's copy and the run flag stay
 on the free clock. The read registers' gates are also open while the test
 runs.
 

@@ -984,10 +984,14 @@ netlist and placement, are the following items.
   release history gives releases 1.0 to 2.1, and releases 3.0 and 3.1 have no count). Its DRC leaves out metal
   density and the inside of the SRAM macros; the block carries no fill, and ``make density`` shows which density
   minima the top level's fill must meet (integration notes, section 8).
-* A gate that opens more often than its bank loads changes no port, so the locked bench cannot see it. The gate check
-  bars each gate's open share at its expected share plus a tenth; hand-made mutants of every enable stuck at 1 fail
-  that bar and pass the locked bench. The gate check and the drain bench reach inside the design, so they run as the
-  project's own checks and not as the sign-off's extra benches.
+* A gate whose flops keep a load enable of their own changes no port when it opens more often than its bank loads,
+  so the locked bench cannot see it. That holds for every gate but the combiner's two (``u_combiner.u_partial_gate``
+  and ``u_combiner.u_total_gate``), whose enables are their banks' whole load conditions, so that an over-open one can
+  change a report word. The gate check bars each gate's open share at its expected share plus a tenth. Hand-made
+  mutants with an enable stuck at 1 failed that bar and passed the locked bench for each of release 2.1's gates
+  outside the combiner (run 25) and for the read gate of ``u_bgbuf_p1_l1`` (run 61); none was made for the self-test
+  gate. The gate check and the drain bench reach inside the design, so they run as the project's own checks and not
+  as the sign-off's extra benches.
 * Synthesis warns that before any reset the netlist's clock gates give an unknown where the RTL has a value. The
   sign-off's gate-level runs from random and all-ones starts and the four-state reset run pass; nothing is judged
   before reset.
