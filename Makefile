@@ -16,7 +16,7 @@ SRAM_MACROS := $(shell python3 -c 'import json; print(" ".join(json.load(open("d
 
 include tools/tools.mk
 
-# A copy made for release 1.1 to 4.0 holds release.mk, which sets RELEASE.
+# A copy made for release 1.1 to 4.2 holds release.mk, which sets RELEASE.
 -include release.mk
 RELEASE   ?= 1.0
 
@@ -83,10 +83,17 @@ SELFTEST_CONFIG := signoff/$(DESIGN)_125_sp_selftest.toml
 SELFTEST_POWER  := signoff/$(DESIGN)_power_sp_selftest.toml
 FOOTPRINT  := sp/footprint-4.0.txt
 KEEPOUT    := 1441.44,827.82,1834.56,1220.94
-else ifeq ($(RELEASE),4.1)
+else ifneq ($(filter 4.1 4.2,$(RELEASE)),)
 # Release 4.0's routed layout with fill, in release 4.0's settings; the
-# fill stage's own settings come last (flow/config_fill.tcl)
-CONFIG    := signoff/$(DESIGN)_125_fill.toml
+# fill stage's own settings come last (flow/config_fill.tcl). Release 4.2
+# fills its own layout of the mended RTL, made in a copy of its own.
+ifeq ($(RELEASE),4.1)
+CONFIG      := signoff/$(DESIGN)_125_fill.toml
+BASE_HASHES := sp/release-4.0.sha256
+else
+CONFIG      := signoff/$(DESIGN)_125_fix.toml
+BASE_HASHES := fix/base-4.2.sha256
+endif
 PLACED    := $(BUILD)
 BASE      := build/base
 SDC_FUNC  := constraints/$(DESIGN)_125_bist_func.sdc
@@ -124,7 +131,7 @@ export NPD_BUILD := $(BUILD)
         signoff-3.1 release-views-4.0 spares-4.0 access-power access-power-faults \
         base-check-4.0 access-counts access-counts-faults fill check-fill check-fill-faults \
         signoff-4.0 base-check-4.1 release-views-4.1 ground-fill ground-fill-check \
-        ground-fill-check-faults fill-extraction
+        ground-fill-check-faults fill-extraction signoff-4.1 base-check-fixbase base-check-4.2 release-views-4.2
 
 all: place
 
@@ -264,15 +271,16 @@ $(BUILD)/eco/npd.odb: $(BUILD)/eco/inputs.sha256
 	$(call layout,eco,$(BUILD))
 endif
 
-ifeq ($(RELEASE),4.1)
-# Release 4.1: release 4.0's final layout, held to its recorded hashes, its
-# fill cell runs tiled again with decap cells, then its metal fill drawn from
-# that layout's GDS and put into the database. The fill of Activ and GatPoly
-# goes into the GDS alone.
+ifneq ($(filter 4.1 4.2,$(RELEASE)),)
+# Releases 4.1 and 4.2: the base layout (release 4.0's, or release 4.2's own
+# of the mended RTL), held to its recorded hashes, its fill cell runs tiled
+# again with decap cells, then its metal fill drawn from that layout's GDS
+# and put into the database. The fill of Activ and GatPoly goes into the GDS
+# alone.
 # A later repair fills its own result instead (FILL_SOURCE=eco, with
 # fill/eco.patch taking the metal fill out first), and its notes then list
 # the change. Every later make call then needs FILL_SOURCE=eco too, or the
-# stamp names release 4.0's layout again.
+# stamp names the base layout again.
 FILL_THREADS := 4
 FILL_SOURCE  ?= ../base/final
 ifeq ($(FILL_SOURCE),../base/final)
@@ -285,11 +293,11 @@ fill: $(BUILD)/fill/npd.odb
 
 $(BUILD)/fill/inputs.sha256: FORCE | $(BUILD)/$(FILL_SOURCE)/npd.odb
 	$(call stamp,$@,$(FLOW_COMMON) flow/config_fill.tcl flow/fill.tcl scripts/fill_shapes.py \
-	  scripts/gds_merge.py sp/release-4.0.sha256 $(FILL_INPUTS))
+	  scripts/gds_merge.py $(BASE_HASHES) $(FILL_INPUTS))
 
 $(BUILD)/fill/npd.odb $(BUILD)/fill/npd.def $(BUILD)/fill/device_fill.txt &: $(BUILD)/fill/inputs.sha256
-	if [ "$(FILL_SOURCE)" = ../base/final ]; then cd $(BASE) && sha256sum --check $(CURDIR)/sp/release-4.0.sha256; \
-	  else echo "fill: the source is $(FILL_SOURCE), not release 4.0's final layout"; fi
+	if [ "$(FILL_SOURCE)" = ../base/final ]; then cd $(BASE) && sha256sum --check $(CURDIR)/$(BASE_HASHES); \
+	  else echo "fill: the source is $(FILL_SOURCE), not the base layout"; fi
 	mkdir -p $(BUILD)/fill
 	NPD_FILL_STEP=cells NPD_FILL_SOURCE=$(FILL_SOURCE) $(call layout,fill,$(BUILD))
 	mv $(BUILD)/fill/fill.log $(BUILD)/fill/cells.log
@@ -341,7 +349,7 @@ $(BUILD)/report/final/%/slack.tsv: $(BUILD)/report/final/inputs.sha256
 # The layout with the kit's cell and macro layouts
 gds: $(BUILD)/final/npd.gds
 
-ifeq ($(RELEASE),4.1)
+ifneq ($(filter 4.1 4.2,$(RELEASE)),)
 GDS_FILL := scripts/add_fill.py $(BUILD)/fill/device_fill.txt
 endif
 
@@ -350,7 +358,7 @@ $(BUILD)/final/gds.sha256: FORCE | $(BUILD)/final/npd.def
 
 $(BUILD)/final/npd.gds: $(BUILD)/final/gds.sha256
 	$(call merge_gds,$(BUILD)/final/npd.def,$@)
-ifeq ($(RELEASE),4.1)
+ifneq ($(filter 4.1 4.2,$(RELEASE)),)
 	$(PYTHON_EXE) $(GDS_FILL) $@ --top $(DESIGN)
 endif
 
@@ -384,7 +392,7 @@ release-views: $(VIEWS)
 	mkdir -p views
 	cp $(BUILD)/views/npd.lef $(BUILD)/views/npd_slow.lib $(BUILD)/views/npd_fast.lib views/
 
-ifeq ($(RELEASE),4.1)
+ifneq ($(filter 4.1 4.2,$(RELEASE)),)
 # ----------------------------------------------------------------------------
 # Timing with the fill tied to ground
 # ----------------------------------------------------------------------------
@@ -456,7 +464,7 @@ check-final: final
 # The fill of the final layout against its rules: the keep-out and TopMetal2
 # empty, nothing in the edge margin, no metal fill below Metal5 over a macro,
 # no Activ or GatPoly fill over a cell, every fill shape floating and every
-# layer filled (release 4.1); and planted fill shapes, which must fail
+# layer filled (releases 4.1 and 4.2); and planted fill shapes, which must fail
 FILL_EDGE ?= 3.0
 
 check-fill: final gds
@@ -636,16 +644,18 @@ xprop:
 # stage (marked !) leaves the steps after it in its group not run. The
 # release copies are made first, alone, since several groups enter one copy.
 TEST_JOBS ?= 5
-TEST_GROUPS := "sp-bench: sp-bench" \
+TEST_GROUPS := "fix-bench: fix-bench" \
                "flow: synth! floorplan! pdn! place! check-floorplan equivalence early base-check eco-equivalence" \
-               "sp-checks: sp-mbist-faults sp-lane-latency sp-gate-check sp-access-counts sp-access-counts-faults" \
+               "fix-checks: fix-mbist-faults fix-lane-latency fix-gate-check fix-access-counts fix-access-counts-faults \
+                  fix-xprop" \
                "grade-bench: grade-bench grade-lane-latency grade-drain" \
                "eco: eco-model cases-check eco-bench" \
                "bench: model bench" \
                "grade-flow: grade-synth! grade-floorplan! grade-pdn! grade-place! grade-check-floorplan \
                   grade-equivalence grade-early base-check-2.0" \
-               "sp-flow: sp-synth! sp-floorplan! sp-pdn! sp-place! sp-check-floorplan sp-pin-check-place \
-                  sp-equivalence sp-early" \
+               "fixbase-flow: fixbase-synth! fixbase-floorplan! fixbase-pdn! fixbase-place! fixbase-check-floorplan \
+                  fixbase-pin-check-place fixbase-equivalence fixbase-early" \
+               "4.0: base-check-4.0" \
                "3.1: base-check-3.1" \
                "2.1: base-check-2.1" \
                "3.0: base-check-3.0"
@@ -659,8 +669,8 @@ test:
 # netlist is the equivalence check's reference, which release 1.1 does not
 # build on its way to the layout. Checks that read the sign-off's report run
 # after it. In this tree signoff-1.0 signs off release 1.0, signoff-1.1 to
-# signoff-3.1 the later releases in their copies, and signoff the current
-# release 4.0 in its own copy.
+# signoff-4.1 the later releases in their copies, and signoff the current
+# release 4.2 in its own copy.
 SIGNOFF_FLAGS ?=
 
 ifeq ($(RELEASE),1.1)
@@ -697,7 +707,7 @@ OWN_CHECKS     := check-floorplan check-final pin-check pin-check-faults equival
                   check-liberty-faults clock-report spare-check spare-check-faults access-counts access-counts-faults
 REPORT_CHECKS  := drop-share drop-share-faults selftest-power selftest-power-faults access-power \
                   access-power-faults
-else ifeq ($(RELEASE),4.1)
+else ifneq ($(filter 4.1 4.2,$(RELEASE)),)
 SIGNOFF_TARGET := signoff
 OWN_CHECKS     := check-floorplan check-final check-fill check-fill-faults pin-check pin-check-faults \
                   compare-abstract equivalence-final scan-shift-final xprop lane-latency drain gate-check \
@@ -712,7 +722,8 @@ SIGNOFF_TARGET := signoff-1.0
 OWN_CHECKS     := check-floorplan check-final scan-shift-final xprop lane-latency check-lef \
                   check-lef-faults check-liberty check-liberty-faults clock-report
 
-signoff: fill-signoff
+signoff: fix-signoff
+signoff-4.1: fill-signoff
 signoff-4.0: sp-signoff
 signoff-1.1: eco-signoff
 
@@ -773,13 +784,13 @@ PHASE_FLAGS     ?= --no-whole
 # Release 3.1 measures its self-test in the bench run that the self-test's
 # power configuration names, held to the accumulation phase of release 3.0
 # (26.12 mW, run 34).
-ifneq ($(filter 3.1 4.0 4.1,$(RELEASE)),)
+ifneq ($(filter 3.1 4.0 4.1 4.2,$(RELEASE)),)
 PHASE_FLAGS += --sdc $(SDC_FUNC) --selftest "$(SELFTEST_RUN)" --selftest-limit $(SELFTEST_LIMIT)
 endif
 
 # Release 4.0 also counts each macro's reads and writes in every phase and
 # holds the self-test to the accumulation phase, both counted by accesses.
-ifneq ($(filter 4.0 4.1,$(RELEASE)),)
+ifneq ($(filter 4.0 4.1 4.2,$(RELEASE)),)
 PHASE_FLAGS += --by-access --selftest-within-accumulation
 endif
 
@@ -820,7 +831,7 @@ access-counts-faults:
 # Each register class's distance to its nearest spare group in the final
 # layout, at most 250 um
 # Release 3.1 also hangs every spare flop on the free-running clock.
-ifneq ($(filter 3.1 4.0 4.1,$(RELEASE)),)
+ifneq ($(filter 3.1 4.0 4.1 4.2,$(RELEASE)),)
 SPARE_FLAGS := --free-clock
 endif
 
@@ -1183,9 +1194,77 @@ release-views-4.1: fill-views
 fill-%: $(FILL)/release.mk $(FILL)/build/base/final/npd.odb
 	$(MAKE) --no-print-directory -C $(FILL) $*
 
+# ----------------------------------------------------------------------------
+# Release 4.2, the command-pending mend
+# ----------------------------------------------------------------------------
+# Release 4.1 with the register file's CMD_PENDING and CMD hold-off masked by
+# a sent flag (fix/rtl.patch) and the bench's check of it (fix/bench.patch).
+# Its layout is new: release 4.0's flow and settings lay the mended RTL out
+# in a copy of its own (build/fixbase, fixbase-TARGET), whose final layout
+# is held to fix/base-4.2.sha256; release 4.1's fill stage then fills it in
+# release 4.2's copy (build/fix, fix-TARGET), which starts from that copy's
+# stages up to the repair.
+FIXBASE         := build/fixbase
+FIXBASE_SOURCES := $(SP_SOURCES) fix
+FIXBASE_PATCHES := $(SP_PATCHES) fix/rtl.patch fix/bench.patch
+
+$(FIXBASE)/sources.sha256: FORCE
+	$(call stamp,$@,$(shell find $(FIXBASE_SOURCES) -type f | sort))
+
+$(FIXBASE)/release.mk: $(FIXBASE)/sources.sha256
+	rsync -a --checksum --delete $(FIXBASE_SOURCES) $(FIXBASE)/
+	cd $(FIXBASE) && for patch in $(FIXBASE_PATCHES); do patch -p1 --quiet --no-backup-if-mismatch < $$patch || exit 1; done
+	cd $(FIXBASE) && python3 model/gen_cases.py > /dev/null
+	echo 'RELEASE := 4.0' > $@
+
+fixbase-%: $(FIXBASE)/release.mk
+	$(MAKE) --no-print-directory -C $(FIXBASE) $*
+
+# The rebuilt base layout of release 4.2 against its recorded final DEF and
+# GDS
+base-check-fixbase: fixbase-final fixbase-gds
+	cd $(FIXBASE)/build/npd && sha256sum --check $(CURDIR)/fix/base-4.2.sha256
+
+FIX         := build/fix
+FIX_SOURCES := $(FILL_SOURCES) fix
+FIX_PATCHES := $(FILL_PATCHES) fix/rtl.patch fix/bench.patch
+
+$(FIX)/sources.sha256: FORCE
+	$(call stamp,$@,$(shell find $(FIX_SOURCES) -type f | sort))
+
+$(FIX)/release.mk: $(FIX)/sources.sha256
+	rsync -a --checksum --delete $(FIX_SOURCES) $(FIX)/
+	cd $(FIX) && for patch in $(FIX_PATCHES); do patch -p1 --quiet --no-backup-if-mismatch < $$patch || exit 1; done
+	cd $(FIX) && python3 model/gen_cases.py > /dev/null
+	if [ -f fix/signoff.csv ]; then cp fix/signoff.csv $(FIX)/runs/signoff.csv; fi
+	echo 'RELEASE := 4.2' > $@
+
+$(FIX)/build/base/final/npd.odb: base-check-fixbase | $(FIX)/release.mk
+	mkdir -p $(FIX)/build/npd $(FIX)/build/base/final
+	for stage in $(FILL_SEED); do rsync -a --checksum $(FIXBASE)/build/npd/$$stage $(FIX)/build/npd/ || exit 1; done
+	rsync -a --checksum $(addprefix $(FIXBASE)/build/npd/final/npd,.odb .def .gds .v) $(FIX)/build/base/final/
+
+# The rebuilt release 4.2 against its recorded final DEF and GDS
+base-check-4.2: fix-final fix-gds
+	cd $(FIX)/build/npd && sha256sum --check $(CURDIR)/fix/release-4.2.sha256
+
+# Release 4.2's committed abstract and timing models
+release-views-4.2: fix-views
+	mkdir -p views/4.2
+	cp $(addprefix $(FIX)/build/npd/views/npd,.lef _slow.lib _fast.lib _slow_grounded.lib _fast_grounded.lib) views/4.2/
+
+fix-%: $(FIX)/release.mk $(FIX)/build/base/final/npd.odb
+	$(MAKE) --no-print-directory -C $(FIX) $*
+
+# Checks of the RTL alone, which need no layout in the copy
+FIX_RTL_TARGETS := bench mbist-faults lane-latency gate-check access-counts access-counts-faults xprop
+
+$(addprefix fix-,$(FIX_RTL_TARGETS)): fix-%: $(FIX)/release.mk
+	$(MAKE) --no-print-directory -C $(FIX) $*
+
 # Every release copy, made before CI's groups enter them
 copies: $(ECO)/release.mk $(GRADE)/release.mk $(LP)/release.mk $(COMPACT)/release.mk $(BIST)/release.mk \
-        $(SP)/release.mk $(FILL)/release.mk
+        $(SP)/release.mk $(FILL)/release.mk $(FIXBASE)/release.mk $(FIX)/release.mk
 endif
 
 clean:

@@ -333,9 +333,15 @@ soon as it asserts, so the pipelines and handshakes need no extra cycles. The
 clocks run whenever a functional reset is applied.
 
 Every toggle pair has its sending flop in one domain and its receiving copy in
-the other. While either domain is in reset (its synchronized reset asserted),
-the receiving copy loads the sender's toggle without acting on it. A reset of
-one side therefore neither repeats a command nor invents an event.
+the other. The copy follows the toggle in every cycle, and a reset of either
+domain clears its own flops. A difference is acted on only while both domains
+are out of reset, and not in the first cycle after the receiving domain's own
+reset, so a reset of one side neither repeats a command nor invents an event.
+The register file's ``CMD_PENDING`` and ``START_PENDING`` compare a toggle of
+its own with the core's copy, which the core reset clears. Each is therefore
+masked by a sent flag that rises with the toggle and falls once the copy has
+taken it or the core's synchronized reset asserts, and the ``CMD`` hold-off
+reads the masked bit.
 
 A register-file reset alone returns every register to its default, so
 ``CTRL.ENABLE`` is 0. The core finishes the window in progress, including its
