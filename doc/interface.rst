@@ -733,3 +733,14 @@ lower die, and the report port lies on the east edge between the south strip
 and the column of beam-group banks, 478 um below the keep-out. No pin lies on
 the north edge or beside the keep-out. The clock insertion, the abstract and
 the supply feed points are given in the integration notes, section 18.
+
+13 Changes in release 4.2
+=========================
+
+Release 4.2 is release 4.1, the filled release 4.0, whose register file
+holds ``STATUS.CMD_PENDING`` and the ``CMD`` hold-off to sections 4.2 and 4.3
+through a core reset: the bit reads 0 once the core has taken the command,
+and a ``CMD`` write is held off only while the core is in reset or a command
+is pending. The ports, pin positions, register map, ``ID`` (0x4E504434) and
+cycle counts are release 4.0's, so software cannot tell release 4.2 from
+release 4.0 by a register.

@@ -2310,3 +2310,57 @@ a Metal2 fill shape in the keep-out, a Metal2 fill shape against a signal
 wire's edge, and Metal3 left without fill. Once released, release 4.1 is held
 to its recorded final DEF and GDS in the same way as the earlier releases
 (``make base-check-4.1``).
+
+16 Release 4.2: the command-pending mend
+========================================
+
+16.1 Release
+------------
+
+Release 4.2 is release 4.1 with ``STATUS.CMD_PENDING`` and the ``CMD``
+hold-off masked by a sent flag (section 5.2), so that neither shows a command
+that the core has already taken while the core is in reset or just after it.
+The register map, ``ID``, the cycle counts and every report word are release
+4.0's. The outline, keep-out, macros, pins and pin positions are release
+4.0's, and the abstract equals release 4.0's but for its antenna values. The
+sign-off level is ``npd_125_fix``, with release 4.1's limits.
+
+16.2 Register file
+------------------
+
+The sent flag is one ``clk_cfg`` flop beside the command toggle. It is set
+by the write that flips the toggle and cleared when the core's copy equals
+the toggle or the core's synchronized reset is asserted, and ``CMD_PENDING``
+is the toggle compare gated by it. The compare still reads pending from the
+write until the core's copy takes the toggle at the next ``clk_core`` edge,
+so the bit and the hold-off keep their cycle timing outside a core reset. A
+core reset that clears the copy before it has taken a command drops that
+command, as in release 4.0. ``START_PENDING`` keeps its own sent flag of
+release 3.1. The frame-error and done receivers compare the core's toggles
+with copies that the register file's reset clears, and they are already held
+while the core is in reset and in the first cycle after that reset.
+
+16.3 Layout
+-----------
+
+The mended RTL is laid out again by release 4.0's flow and settings, in a
+copy of its own (``make fixbase-TARGET``), whose final layout is held to
+``fix/base-4.2.sha256``. Release 4.1's fill stage then fills that layout in
+release 4.2's copy (``make fix-TARGET``), which starts from the first copy's
+stages up to the repair. A metal-only change on release 4.1's layout was not
+chosen, because the flag needs a new clock-domain flop on the scan chains and
+the fill would have to be drawn again in any case.
+
+16.4 Test
+---------
+
+Release 4.2's bench patch adds to the resets run eight cases of one ``CMD``
+and a core reset alone at its minimum length, with ``STATUS`` read back to
+back from before the reset until 40 cycles after it. Every read must show
+``CMD_PENDING`` 0 and ``CORE_RESET`` set from the first read that the reset
+can reach. In half of the cases a ``CMD`` write is offered inside the reset
+or at its end, and it must be taken at the first edge that the bus protocol
+allows (interface, section 4.3) and abort the window that starts after the
+reset once. The cases alternate the toggle's state and the reset's phase
+against ``clk_cfg``. The sign-off's configuration plants the bare compare
+again as a fault, which the resets run must catch.
