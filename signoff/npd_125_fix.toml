@@ -26,7 +26,7 @@ built     = "$build/views/npd_*.lib"
 # toggle with the core's copy
 [[fault]]
 patch   = "fix/faults/cmd_pending_unmasked.patch"
-command = "bash tb/run_bench.sh test=resets"
+command = "bash tb/run_bench.sh test=resets || { grep 'BENCH FAIL' 'build/bench/test=resets,seed=4.log'; exit 1; }"
 says    = "CMD_PENDING set with no command outstanding"
 
 # ----------------------------------------------------------------------------
@@ -45,9 +45,10 @@ needs   = ["build/base/final/npd.odb", "build/base/final/npd.def", "build/base/f
            "$build/fill/npd.odb", "$build/fill/npd.def", "$build/fill/device_fill.txt",
            "$build/final/npd.odb", "$build/final/npd.def", "$build/final/npd.v", "$build/final/npd.gds"]
 
-# Fill check: a Metal2 fill shape against a signal wire's edge
+# Fill check: a Metal2 fill shape against a signal wire's edge of release
+# 4.2's layout
 [[fault]]
-patch   = "fill/faults/fill_on_signal_wire.patch"
+patch   = "fix/faults/fill_on_signal_wire.patch"
 build   = "make gds"
 command = "make check-fill"
 says    = "1 fill shape overlapping or touching a drawn shape"
