@@ -1063,3 +1063,91 @@ the own checks run beside it), 67 (``make signoff`` from a clean checkout,
 recorded), 69 (a later ECO on one added buffer, in a copy) and 70 (CI).
 ``make base-check-4.1`` holds a rebuilt release 4.1 to the hashes of run 67
 (``fill/release-4.1.sha256``).
+
+Open and noted for release 4.1 are the following items.
+
+* TM2.c (TopMetal2 at least 25% of the outline) stays open as the row ``npd_125_fill:drc:rule/TM2.c`` of
+  ``signoff/pending``, its reason starting with 'tool:'. The block draws no TopMetal2, which the requirements leave
+  to the top level, and the sign-off's density switch runs the kit's chip deck whole, so the rule marks every run
+  (0.00% read). The fill check, which finds TopMetal2 empty, stands in, and the top level meets TM2.c over the chip.
+  So release 4.1 ends SIGNOFF OPEN and fails the release bars; release 4.0 stays the signed-off release.
+* The sign-off's extraction leaves fill out: the filled and the unfilled layout give the same parasitics, net for
+  net (``make fill-fill-extraction``, run 66). Its timing, power and drop are those of the block without fill, and
+  so are the release's timing models ``npd_slow.lib`` and ``npd_fast.lib``, whose timing equals release 4.0's. The
+  flow estimates the fill's effect with the fill tied to ground in an extraction of its own, which adds 12.7% of
+  capacitance (clock nets 19.0%). Setup at slow falls from +0.385 to +0.276 ns and hold at fast from +0.086 to
+  +0.083 ns by the flow's timer, in both modes (``make fill-ground-fill-check``). The estimate models
+  ``npd_slow_grounded.lib`` and ``npd_fast_grounded.lib`` stand beside the release's pair. No path needed a repair,
+  so the netlist, placement and routing are release 4.0's (its final DEF hash is checked before fill).
+* The plan's Activ tiles in the gaps of fill-cell runs cannot add Activ: a fill cell already holds 36.7% Activ in
+  its tie strips, and a tile must keep 1.1 um from the next row's contacts and 1.0 um from the NWell that the row
+  above carries into the row. The fill stage therefore tiles each run of 4 sites or more again with the kit's decap
+  cells (about 50% Activ), 20,865 of sg13g2_decap_8 and 37,284 of sg13g2_decap_4, which take Activ from 32.42% to
+  35.68% before the halo fill. They are spacer cells with no signal pin; their leakage adds 0.03 mW.
+* The worst static drop on VDD rose from 0.069% (release 4.0) to 0.099%, within the block's share of 0.1% a rail by
+  0.001 points, at the west edge (9.7, 44.9 um). The cause was not traced; the decap cells are the only change of
+  the cells.
+* Metal5 (35.69%) and TopMetal1 (25.98%) meet their minima by under a point, as the fill stage's targets set them
+  (37% and 27% by its own count of drawn shapes, which counts pins the deck leaves out). Metal2 and Metal3 reach
+  36.4% and 36.6% of at most about 37.5% that fits outside the macros, whose abstract bars fill on Metal1 to Metal4.
+* The final stage's router check counts 423 markers, each a Metal1 to Metal4 fill shape that touches a macro's
+  outline, which the macro's abstract obstructs whole. The macros' drawn metal lies at least 0.42 um away, as the
+  sign-off's DRC shows, and the shorts trace and the fill check pass. Keeping the fill that spacing off the macro
+  outlines would clear them, at the cost of a new fill and record; it was found after runs 66 and 67.
+* A later ECO takes out all metal fill first, and the fill stage then runs again on its result (``fill/eco.patch``,
+  ``FILL_SOURCE=eco``). Run 69 showed it once in a copy, on one added buffer (``fill/eco_demo.patch``); the release's
+  own layout carries no such change.
+
+
+9 Release 4.2
+=============
+
+Release 4.2 is release 4.1 with ``STATUS.CMD_PENDING`` and the ``CMD``
+hold-off masked by a sent flag in the register file (design plan, section
+16; interface, section 13), so that a core reset no longer shows a command
+that the core has taken as pending or holds off the next ``CMD`` write. The
+mend is ``fix/rtl.patch`` on release 4.0's RTL, and ``fix/bench.patch`` adds
+its check to the bench's resets run. The RTL is laid out again by release
+4.0's flow and settings in the copy ``build/fixbase``, whose final layout is
+held to ``fix/base-4.2.sha256``, and filled by release 4.1's fill stage in
+release 4.2's copy ``build/fix``. The release is signed off with
+``signoff/npd_125_fix.toml`` at release 4.1's limits
+(``signoff/npd_125_fill.limits.toml``), and ``make base-check-4.2`` holds a
+rebuilt release 4.2 to ``fix/release-4.2.sha256``.
+
+The outline, keep-out, macros, pins and pin positions are release 4.0's
+(``make fix-pin-check``), and the abstract equals release 4.0's line for line
+but for its antenna values (``make fix-compare-abstract``). Every report word
+and figure of the bench is release 4.0's: slot cycles 15.992, search 49,218
+cycles and self-test 20,488 cycles. The netlist, placement, routing and fill
+are new. The layout's figures against release 4.1's are given in the
+following table (runs 66 and 72; densities over the outline as the
+sign-off's density deck reads them, which ``make density`` equals).
+
+=======================================  ===============  ===============
+Figure                                   4.1 (run 66)     4.2 (run 72)
+=======================================  ===============  ===============
+Synthesized cells                        49,290           49,165
+Cell area (um²)                          825,701          832,606
+Setup, slow, sign-off (ns)               +0.385           +0.389
+Hold, fast, sign-off (ns)                +0.094           +0.091
+Setup, slow, fill tied to ground (ns)    +0.276           +0.164
+Hold, fast, fill tied to ground (ns)     +0.083           +0.096
+Capacitance, fill tied to ground         +12.7%           +12.3%
+Power, typical workload (mW)             17.06            17.26
+Drop VDD, workload                       0.099%           0.089%
+Drop VSS, workload                       0.049%           0.088%
+Metal fill shapes                        199,117          205,678
+Decap cells (decap_8, decap_4)           20,865, 37,284   20,431, 36,989
+Activ, GatPoly (%)                       37.99, 20.42     37.98, 20.34
+Metal1 to Metal5 (%)                     39.53 to 35.69   39.50 to 35.69
+TopMetal1 (%)                            25.98            25.93
+Lowest 800 um window (%)                 30.39, Metal2    30.30, Metal2
+Router markers, final stage              423              374
+=======================================  ===============  ===============
+
+The runs of the release are 71 (the base layout and its timing), 72 (first
+whole sign-off, with the own checks beside it, in the working tree), 73 (a
+clean checkout whose layout equalled run 72's byte for byte, stopped in its
+sign-off once run 72 had shown two fault entries to be wrong), 74 (CI) and
+75 (``make signoff`` from a clean checkout, recorded).

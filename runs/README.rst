@@ -83,6 +83,10 @@ Run   Commit   LANES   Stage        WNS       TNS     Hold    Overflow  DRC    A
 68    a2da815  1       sign-off     +0.385    0       +0.094  0         1      825,701
 69    a2da815  1       ECO, fill    n/a       n/a     n/a     0         1      n/a
 70    a2da815  1       CI           n/a       n/a     n/a     n/a       n/a    n/a
+71    aae6df9  1       final        +0.389    0       +0.091  0         n/a    n/a
+72    bcc970a  1       sign-off     +0.389    0       +0.091  0         1      832,606
+73    bcc970a  1       layout       n/a       n/a     n/a     0         n/a    n/a
+74    0167218  1       CI           n/a       n/a     n/a     n/a       n/a    n/a
 ====  =======  ======  ===========  ========  ======  ======  ========  =====  ===========
 
 Run 04 gives the flow's own extraction, run 05 the sign-off's. Run 06 times
@@ -131,8 +135,13 @@ sign-off's DRC with density on release 4.0's unfilled layout (the row counts
 its failed rules), run 66 the first sign-off of the filled layout, runs 67
 and 68 ``make signoff`` from clean checkouts (run 67 recorded), run 69 a
 later ECO of one buffer on the filled layout in a copy, and run 70 CI with
-release 4.1's copy. The DRC column of runs 66 to 69 counts TM2.c, the
-pending row.
+release 4.1's copy. Runs 71 to 75 are release 4.2, the command-pending mend
+in a new layout with release 4.1's fill: run 71 the base layout and its
+sign-off timing, run 72 the first whole sign-off, which failed on two fault
+entries and the empty record, run 73 a clean checkout whose layout equalled
+run 72's and which was stopped in its sign-off, run 74 CI with release 4.2's
+copies, and run 75 ``make signoff`` from a clean checkout, recorded. The DRC
+column of runs 66 to 69, 72 and 75 counts TM2.c, the pending row.
 
 Hold is judged from the clock tree on. The synthesis figures are by ideal
 clocks and fan-out wires.
