@@ -2328,17 +2328,15 @@ sign-off level is ``npd_125_fix``, with release 4.1's limits.
 16.2 Register file
 ------------------
 
-The sent flag is one ``clk_cfg`` flop beside the command toggle. It is set
-by the write that flips the toggle and cleared when the core's copy equals
-the toggle or the core's synchronized reset is asserted, and ``CMD_PENDING``
-is the toggle compare gated by it. The compare still reads pending from the
-write until the core's copy takes the toggle at the next ``clk_core`` edge,
-so the bit and the hold-off keep their cycle timing outside a core reset. A
-core reset that clears the copy before it has taken a command drops that
-command, as in release 4.0. ``START_PENDING`` keeps its own sent flag of
-release 3.1. The frame-error and done receivers compare the core's toggles
+The command's sent flag (section 5.2) is one ``clk_cfg`` flop beside the
+command toggle. The masked bit still reads pending from the write until the
+core's copy takes the toggle at the next ``clk_core`` edge, so the bit and
+the hold-off keep their cycle timing outside a core reset. A core reset that
+clears the copy before it has taken a command drops that command, as in
+release 4.0. The frame-error and done receivers compare the core's toggles
 with copies that the register file's reset clears, and they are already held
-while the core is in reset and in the first cycle after that reset.
+while the core is in reset and in the first cycle after that reset, so they
+need no flag.
 
 16.3 Layout
 -----------
