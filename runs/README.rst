@@ -87,6 +87,7 @@ Run   Commit   LANES   Stage        WNS       TNS     Hold    Overflow  DRC    A
 72    bcc970a  1       sign-off     +0.389    0       +0.091  0         1      832,606
 73    bcc970a  1       layout       n/a       n/a     n/a     0         n/a    n/a
 74    0167218  1       CI           n/a       n/a     n/a     n/a       n/a    n/a
+75    3ded33f  1       sign-off     +0.389    0       +0.091  0         1      832,606
 ====  =======  ======  ===========  ========  ======  ======  ========  =====  ===========
 
 Run 04 gives the flow's own extraction, run 05 the sign-off's. Run 06 times
