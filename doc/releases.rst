@@ -1149,5 +1149,6 @@ Router markers, final stage              423              374
 The runs of the release are 71 (the base layout and its timing), 72 (first
 whole sign-off, with the own checks beside it, in the working tree), 73 (a
 clean checkout whose layout equalled run 72's byte for byte, stopped in its
-sign-off once run 72 had shown two fault entries to be wrong), 74 (CI) and
-75 (``make signoff`` from a clean checkout, recorded).
+sign-off once run 72 had shown two fault entries to be wrong), 74 and 76
+(CI, beside the sign-offs and on an idle machine) and 75 (``make signoff``
+from a clean checkout, recorded).

@@ -1,6 +1,6 @@
-=============================================
+==============================================
 Run 71: release 4.2's layout of the mended RTL
-=============================================
+==============================================
 
 1 Run
 =====

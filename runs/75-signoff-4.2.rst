@@ -1,6 +1,6 @@
-=========================================================
+====================================================
 Run 75: release 4.2's sign-off from a clean checkout
-=========================================================
+====================================================
 
 1 Run
 =====

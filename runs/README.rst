@@ -88,6 +88,7 @@ Run   Commit   LANES   Stage        WNS       TNS     Hold    Overflow  DRC    A
 73    bcc970a  1       layout       n/a       n/a     n/a     0         n/a    n/a
 74    0167218  1       CI           n/a       n/a     n/a     n/a       n/a    n/a
 75    3ded33f  1       sign-off     +0.389    0       +0.091  0         1      832,606
+76    07e6be0  1       CI           n/a       n/a     n/a     n/a       n/a    n/a
 ====  =======  ======  ===========  ========  ======  ======  ========  =====  ===========
 
 Run 04 gives the flow's own extraction, run 05 the sign-off's. Run 06 times
@@ -141,7 +142,8 @@ in a new layout with release 4.1's fill: run 71 the base layout and its
 sign-off timing, run 72 the first whole sign-off, which failed on two fault
 entries and the empty record, run 73 a clean checkout whose layout equalled
 run 72's and which was stopped in its sign-off, run 74 CI with release 4.2's
-copies, and run 75 ``make signoff`` from a clean checkout, recorded. The DRC
+copies, run 75 ``make signoff`` from a clean checkout, recorded, and run 76
+CI again on an idle machine. The DRC
 column of runs 66 to 69, 72 and 75 counts TM2.c, the pending row.
 
 Hold is judged from the clock tree on. The synthesis figures are by ideal

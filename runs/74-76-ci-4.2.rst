@@ -1,6 +1,6 @@
-=============================================
-Run 74: CI with release 4.2's copies
-=============================================
+============================================
+Runs 74 and 76: CI with release 4.2's copies
+============================================
 
 1 Run
 =====
@@ -46,5 +46,17 @@ Release 4.2's bench sets the total, as release 4.0's did (1,219 s in run 70
 under a like load, 537 s on an idle machine in run 62). Its mutant draw caught
 26 of 30 and 16 of 20; the new survivor among the control mutants is the
 sent flag without its reset (README, section 3). The four-state reset run
-took 1 s of simulation on its 404 checked cycles. CI was not timed on an idle
-machine in this run.
+took 1 s of simulation on its 404 checked cycles.
+
+3 Run 76: the same steps on an idle machine
+===========================================
+
+``.ci/run`` ran again from a clean checkout of commit 07e6be0 (run 75's
+record committed) with an empty ``HOME`` and nothing else on the machine::
+
+    test: 45 passed, 0 failed, 666 s with 5 groups at once
+    ci: make test took 667 s
+
+Release 4.2's bench took 620 s and set the total again; release 2.0's bench
+took 356 s, release 1.1's 346 s and release 1.0's 284 s, and release 4.0's
+rebuild against its hashes 128 s.
