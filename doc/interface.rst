@@ -193,7 +193,8 @@ read 0 and ignore writes.
 while the register file sees the core's synchronized reset asserted, so it can
 read 1 after a power-up reset if ``rst_core_n`` is released later than
 ``rst_cfg_n``. Both are cleared by writing 1. ``BUSY`` is sampled from the core
-and is 1 while a window or search is in progress or report words are unsent.
+and is 1 while a window or search is in progress or report words are unsent,
+and for one ``clk_core`` cycle after the last word is accepted.
 ``CMD_PENDING`` is 1 from the write of ``CMD`` until the core has taken the
 command. ``DONE_COUNT`` counts summary words accepted at the report port,
 modulo 256.
